@@ -1,0 +1,23 @@
+include = "signoff/crm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/crm/1_synth.v"
+odb = "build/flow/results/crm/final.odb"
+gds = "build/flow/results/crm/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crm_shift.sdc"]
