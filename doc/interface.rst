@@ -11,31 +11,31 @@ testbench and the reference model.
 Ports
 -----
 
-================== ===== ===== ========== =====================================
-Port               Dir   Width Clock      Function
-================== ===== ===== ========== =====================================
-``clk``            in    1                Core clock, 1,188 MHz
-``rst_n``          in    1     async      Core reset, active low
-``pix_in_valid``   in    1     ``clk``    A pixel for all three lanes
-``pix_in_sof``     in    1     ``clk``    First pixel of a field
-``pix_in_eol``     in    1     ``clk``    Last pixel of a line
-``pix_in_intensity`` in  36    ``clk``    Lane k in bits 12k+11:12k
-``pix_in_motion``  in    12    ``clk``    Lane k in bits 4k+3:4k
-``code_out_valid`` out   1     ``clk``    A pixel's patterns are on the bus
-``code_out_data``  out   72    ``clk``    Lane k pattern in bits 24k+23:24k
-``ring_clk``       in    1                Ring clock, 100 MHz
-``ring_rst_n``     in    1     async      Ring reset, active low
-``ring_in_valid``  in    1     ``ring_clk`` Frame offered by the previous hop
-``ring_in_ready``  out   1     ``ring_clk`` Frame taken
-``ring_in_data``   in    56    ``ring_clk`` Frame
-``ring_out_valid`` out   1     ``ring_clk`` Frame offered to the next hop
-``ring_out_ready`` in    1     ``ring_clk`` Frame taken by the next hop
-``ring_out_data``  out   56    ``ring_clk`` Frame
-``scan_en``        in    1                Scan shift enable
-``scan_mode``      in    1                Scan test mode
-``scan_in``        in    8                Scan chain inputs
-``scan_out``       out   8                Scan chain outputs, 0 while ``scan_en`` is low
-================== ===== ===== ========== =====================================
+==================== === ===== ============ ==============================================
+Port                 Dir Width Clock        Function
+==================== === ===== ============ ==============================================
+``clk``              in  1                  Core clock, 1,188 MHz
+``rst_n``            in  1     async        Core reset, active low
+``pix_in_valid``     in  1     ``clk``      A pixel for all three lanes
+``pix_in_sof``       in  1     ``clk``      First pixel of a field
+``pix_in_eol``       in  1     ``clk``      Last pixel of a line
+``pix_in_intensity`` in  36    ``clk``      Lane k in bits 12k+11:12k
+``pix_in_motion``    in  12    ``clk``      Lane k in bits 4k+3:4k
+``code_out_valid``   out 1     ``clk``      A pixel's patterns are on the bus
+``code_out_data``    out 72    ``clk``      Lane k pattern in bits 24k+23:24k
+``ring_clk``         in  1                  Ring clock, 100 MHz
+``ring_rst_n``       in  1     async        Ring reset, active low
+``ring_in_valid``    in  1     ``ring_clk`` Frame offered by the previous hop
+``ring_in_ready``    out 1     ``ring_clk`` Frame taken
+``ring_in_data``     in  56    ``ring_clk`` Frame
+``ring_out_valid``   out 1     ``ring_clk`` Frame offered to the next hop
+``ring_out_ready``   in  1     ``ring_clk`` Frame taken by the next hop
+``ring_out_data``    out 56    ``ring_clk`` Frame
+``scan_en``          in  1                  Scan shift enable
+``scan_mode``        in  1                  Scan test mode
+``scan_in``          in  8                  Scan chain inputs
+``scan_out``         out 8                  Scan chain outputs, 0 while ``scan_en`` is low
+==================== === ===== ============ ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 ``pix_in_*`` is sampled at each rising edge of ``clk``. ``ring_in_*`` and
@@ -200,27 +200,27 @@ Registers
 Lane registers (lane 0 to 2, region 0). They are 0 after a core reset. Bits
 not listed read as 0 and are ignored on write.
 
-===== ====================== ====== ==================================================
-Index Name                   Bits   Function
-===== ====================== ====== ==================================================
-0     ``control``            0      enable (read and write)
-                                     1      active (read only)
-                                     2      idle (read only)
-1     ``penalty``            10:0   switching penalty ``P``
-2     ``gradient_threshold_0`` 10:0 first gradient threshold
-3     ``gradient_threshold_1`` 10:0 second gradient threshold
-4     ``gradient_threshold_2`` 10:0 third gradient threshold
-5     ``motion_thresholds``  11:0   thresholds 0, 1 and 2 in bits 3:0, 7:4 and 11:8
-8-11  ``mask_table``         31:0   entry ``4(index-8)+m`` in bits ``8m+7:8m``
-===== ====================== ====== ==================================================
+===== ======================== ====== ==================================================
+Index Name                     Bits   Function
+===== ======================== ====== ==================================================
+0     ``control``              0      enable (read and write)
+..                             1      active (read only)
+..                             2      idle (read only)
+1     ``penalty``              10:0   switching penalty ``P``
+2     ``gradient_threshold_0`` 10:0   first gradient threshold
+3     ``gradient_threshold_1`` 10:0   second gradient threshold
+4     ``gradient_threshold_2`` 10:0   third gradient threshold
+5     ``motion_thresholds``    11:0   thresholds 0, 1 and 2 in bits 3:0, 7:4 and 11:8
+8-11  ``mask_table``           31:0   entry ``4(index-8)+m`` in bits ``8m+7:8m``
+===== ======================== ====== ==================================================
 
 Common registers (lane 3, region 0):
 
-===== ================= ===========================================
-Index Name              Function
-===== ================= ===========================================
+===== ================== ===========================================
+Index Name               Function
+===== ================== ===========================================
 0     ``identification`` reads ``0x43524D01``; writes are refused
-===== ================= ===========================================
+===== ================== ===========================================
 
 Tables
 ~~~~~~
@@ -228,14 +228,14 @@ Tables
 Each lane has four tables. A table word is written or read as 32-bit
 sub-words, sub-word j holding bits ``32j+31:32j``.
 
-====== ========= ===== ========== ======== ==============================
-Region Table     Words Word bits  Sub-words Index
-====== ========= ===== ========== ======== ==============================
-1      level     256   128        4        ``{word[7:0], sub-word[1:0]}``
-2      code      256   128        4        ``{word[7:0], sub-word[1:0]}``
-3      dither    128   64         2        ``{word[6:0], sub-word[0]}``
-4      pattern   128   64         2        ``{word[6:0], sub-word[0]}``
-====== ========= ===== ========== ======== ==============================
+====== ======= ===== ========= ========= ==============================
+Region Table   Words Word bits Sub-words Index
+====== ======= ===== ========= ========= ==============================
+1      level   256   128       4         ``{word[7:0], sub-word[1:0]}``
+2      code    256   128       4         ``{word[7:0], sub-word[1:0]}``
+3      dither  128   64        2         ``{word[6:0], sub-word[0]}``
+4      pattern 128   64        2         ``{word[6:0], sub-word[0]}``
+====== ======= ===== ========= ========= ==============================
 
 A read of any sub-word reads the word from the table and returns that
 sub-word. A write of a lower sub-word is staged in the station under a tag of

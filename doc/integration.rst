@@ -1,0 +1,123 @@
+Integration notes
+=================
+
+``crm`` is a flat ASAP7 block with an L-shaped outline. It sits beside the
+pixel path's motion compensator on its west side and wraps around the
+bit-plane formatter's buffer, which takes the notch at its northeast corner.
+The outline is about 292.6 x 195.1 um with a notch of about 102.4 x 78.0 um,
+and is fixed again from the synthesized area at RTL freeze. Two revisions
+are delivered, the base and the ECO revision, with the same outline, pins,
+clock tree and port timing. Use either one in the same place.
+
+For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
+SDC, all built by the project's Makefile. The block has not passed sign-off
+yet, and no view has been built.
+
+Clocks
+------
+
+============ ======= ================= ============ ==========================================
+Clock        Edge    ``func``          ``shift``    Notes
+============ ======= ================= ============ ==========================================
+``clk``      west    1,188 MHz         100 MHz      pixel input, code output
+``ring_clk`` south   100 MHz           100 MHz      register ring, asynchronous to ``clk``
+============ ======= ================= ============ ==========================================
+
+The two clocks have no phase relation, and you need not balance them. The
+block times its ports from the mean clock arrival at its port registers. The
+insertion delay of each clock will be given in the Liberty view.
+
+============================== ============ ======================================================
+Ports                          Budget       Meaning for the neighbour
+============================== ============ ======================================================
+``pix_in_*``                   330 ps       the motion compensator's launch and wire may take
+                                            330 ps after the ``clk`` edge
+``code_out_*``                 380 ps       the formatter's wire and setup must fit in 380 ps
+                                            before the next ``clk`` edge
+``ring_*``                     5 ns         each side of a ring hop takes half the 10 ns period
+============================== ============ ======================================================
+
+Minimum input and output delays are 0, so a neighbour's hold is checked
+against an output that changes no earlier than the clock edge.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring station. Both are
+active low and asynchronous, and the block synchronizes both the assertion
+and the release in the domain of each. You must hold each of them low for at
+least 40 ns. They may be asserted together or alone, in any order and in
+mid-traffic. Table contents survive both. What each reset does at the ports
+is given in *Interface*, section "Resets". Note that the first pixel is taken
+no earlier than the third ``clk`` edge after ``rst_n`` rises.
+
+While ``scan_mode`` is high both synchronizers are bypassed, and the tester
+drives the resets directly.
+
+Register ring
+-------------
+
+The block is one station of a daisy-chained register ring. Connect
+``ring_in_*`` to the previous hop's output and ``ring_out_*`` to the next
+hop's input. Each port has a valid/ready handshake and a register slice, so
+a hop is a point-to-point connection with 5 ns on each side. Give every
+station on the ring its own number through the parameter ``RING_STATION``
+(4 bits, default 0). Frames for other stations and all responses pass through
+unchanged and in order. Frame layout, answers and status codes are given in
+*Interface*, section "Register ring".
+
+The station serves one request at a time and holds ``ring_in_ready`` low
+while it does, so frames behind a request wait until its response has left.
+A request to a core in reset is answered with the status core in reset, and
+the ring never waits for a core that is held in reset.
+
+Pin sides
+---------
+
+============================= ====================================================== ======
+Edge                          Ports                                                  Layer
+============================= ====================================================== ======
+West                          ``clk``, ``rst_n``, ``pix_in_*``                       M4
+Notch, south inner edge       ``code_out_data[47:0]`` (lanes 0 and 1)                M5
+Notch, west inner edge        ``code_out_data[71:48]`` (lane 2), ``code_out_valid``  M4
+South, under the short leg    ``ring_*``, ``scan_*``                                 M5
+============================= ====================================================== ======
+
+No pins are placed on the north and east edges. The notch carries placement
+and routing blockages on every layer of the block, and is free for the
+formatter's buffer.
+
+Power
+-----
+
+The block's supply nets are VDD and VSS. Signals route on M2 to M7, and M8
+and M9 carry power alone, so chip signals must not cross the block. The
+supply pins are on M9.
+
+The specification's static IR-drop limit is 2% per rail, 14 mV at the typical
+corner, and it covers the drop inside the block from its M9 pins. The chip
+grid's drop to those pins adds to it and must be budgeted by you at the chip
+level. In the block's analysis every SRAM counts 2.5 mW while accessed and
+0.3 mW while idle. Its power at the workload has not been measured yet.
+
+Scan
+----
+
+The block has eight scan chains, shifted at 100 MHz with ``scan_en`` and
+``scan_mode`` high. ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south
+edge. Each chain inverts, because the ASAP7 scan flop has only a QN output.
+``scan_out`` is 0 while ``scan_en`` is low, and in functional operation
+``scan_en`` and ``scan_mode`` must be held at 0.
+
+What the formatter owner receives
+---------------------------------
+
+- The pin order of ``code_out_data`` and ``code_out_valid`` along the two
+  inner edges of the notch, as the floorplan script places them.
+- The LEF and the Liberty views of both revisions, which have identical
+  pins and port budgets.
+- The output protocol from *Interface*, section "Output". A pixel taken at
+  edge n is sampled by the formatter at edge n+14. ``code_out_data`` is 0
+  whenever ``code_out_valid`` is low, and a disabled lane puts 0 in its 24
+  bits.
+- The 380 ps output budget above.

@@ -1,0 +1,617 @@
+Applique-CRM specification
+==========================
+
+Applique-CRM (``crm``) is the contour-safe subfield code remapper of a 4K
+laser-projector DLP controller. It has three lanes, one per color, and each
+lane takes one 12-bit pixel per ``clk`` cycle and returns its 24-subfield bit
+pattern to the bit-plane formatter 14 cycles later. At 1,188 MHz a lane
+carries 1,188 Mpixel/s, against the 995 Mpixel/s of active 4K at 120 Hz. The
+block is built flat in ASAP7 with 18 SRAM macros and about 48,000 placed
+cells, on an L-shaped outline that leaves a notch for the formatter's
+bit-plane buffer.
+
+What you can see at the ports and registers is defined in the document
+*Interface*, and the testbench and the reference model are written from it.
+This specification describes how the block meets it and how that is checked.
+Where the two seem to differ, *Interface* is right.
+
+A lane holds 6 macros and about 12,000 cells. Three hardened lanes would be
+three rectangles, and the short leg of the L cannot take one of them, so the
+lanes are regions of one flat floorplan instead. The ECO then works on one
+database, and no flat timing across levels is needed.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============ ============ ===================== ============ ==================================================
+Clock        Port         Period in ``func``    In ``shift`` Drives
+============ ============ ===================== ============ ==================================================
+``clk``      ``clk``      841.7 ps (1,188 MHz)  10 ns        lanes, input and output stages, core side of each table port
+``ring_clk`` ``ring_clk`` 10 ns (100 MHz)       10 ns        ring station, ring side of each table port
+============ ============ ===================== ============ ==================================================
+
+The two clocks are asynchronous to each other. Every signal that crosses
+between them goes through a two-stage synchronizer (``crm_sync``) or is held
+stable by a handshake that a synchronized signal qualifies.
+
+Each lane runs on its own lane clock behind one clock gate
+(``crm_clock_gate``, a wrapper around ``ICGx1_ASAP7_75t_L``). The lane's
+logic and its six SRAMs are on that clock. The gate enable is computed on the
+ungated ``clk`` and is the OR of four terms:
+
+- ``take``, a pixel arriving for the lane
+- ``busy``, a valid pixel in S1 to S13 or a pending line-buffer write
+- a table-port access to the lane, from set-up until its read data are
+  captured
+- the registered core reset
+
+The test enable of every gate is ``scan_en``. The reset term is needed
+because lane logic is reset synchronously. Without it a lane in blanking has
+its gate closed and ignores ``rst_n`` for as long as it is held, and the same
+happens after a scan shift.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+goes through its own ``crm_reset_sync``, two plain flops that synchronize
+both the assertion and the release. Its registered output (``core_reset`` or
+``ring_reset``, active high) is the only form of the reset that the logic
+sees. It drives every synchronous reset, every lane gate enable and the
+gating of ``ring_in_ready`` and ``ring_out_valid``. The raw pins reach the
+synchronizers and nothing else.
+
+Synchronizing the assertion as well as the release avoids two faults of an
+asynchronously asserted reset into synchronously reset logic. The address
+flops and the write enable of a table could see the reset at different
+edges and corrupt a write, and a lane gate could close in mid-cycle and give
+a short lane-clock pulse.
+
+The following flops have no reset:
+
+- synchronizer flops
+- the answer registers of each table port, which load only when a request
+  executes
+- datapath flops whose value is qualified by a valid bit that is reset
+
+SRAM contents survive both resets. While ``scan_mode`` is high the
+synchronizers are bypassed, so the tester drives reset directly. The
+behaviour that you see in each reset is given in *Interface*, section
+"Resets".
+
+Both resets must be held low for at least 40 ns. The length is set by the
+slower clock. A synchronizer takes the second or third edge to assert, and
+the logic behind it needs one more edge in reset to clear, so a domain needs
+four of its own edges. At 10 ns that is 40 ns for the ring domain. For the
+core it is under 3.4 ns, which also covers the single edge that empties the
+pipeline and the line-buffer schedule. The ring station must also see every
+core reset, because after a core reset the table port waits for the request
+to fall and only the station can lower it. A 40 ns pulse is sampled low by at
+least three ``ring_clk`` edges even when the first sample goes metastable,
+so the station's synchronized copy is high for at least one cycle.
+
+Modes
+~~~~~
+
+========== ============ ============== =========================================
+Mode       ``scan_en``  ``scan_mode``  Use
+========== ============ ============== =========================================
+``func``   0            0              normal operation
+``shift``  1            1              scan shift, both clocks at 100 MHz
+========== ============ ============== =========================================
+
+Sign-off times both modes, holding ``scan_en`` and ``scan_mode`` by case
+analysis.
+
+Pipeline
+--------
+
+A lane is a fixed-latency pipeline. Every stage advances at every lane-clock
+edge and carries a valid bit, so no stage waits for a later pixel. State that
+belongs to the pixel stream (recurrence state, window, line-buffer schedule,
+position counters) changes only on valid pixels, and a gap in the stream
+changes nothing.
+
+A pixel sampled at edge n is in S0 until edge n+1, and stage Si loads at
+edge n+i. The output registers load at edge n+13, so the formatter samples
+the pattern at edge n+14.
+
+======== =====================================================================
+Stage    Work
+======== =====================================================================
+S0       input register at the west edge (ungated ``clk``), stream counters
+S1       transport to the lane, level-table read at bin ``I[11:4]``, line-buffer schedule
+S2       residual ``r`` and ``S - r`` of every set, window column shift
+S3       cost multipliers, Sobel sums
+S4       cost multipliers, gradient magnitude, classes and mask
+S5       minimum permitted cost ``m`` and its lowest index ``kmin``
+S6       excess ``e_k = c_k - m`` of every set
+S7       set-choice recurrence, code-table and dither-table reads issued
+S8       chosen set's residual, step, codes and threshold selected
+S9       dither product ``t S``
+S10      compare ``256 r > t S``, code select, pattern-table read issued
+S11      24-bit pattern half select
+S12      transport toward the notch
+S13      output register
+======== =====================================================================
+
+The latency of 14 cycles is far inside the limit of one line plus 24 cycles.
+It is fixed by the first RTL, because every later restructuring of the
+recurrence must keep every output identical cycle for cycle. Logic may move
+between stages, but S7 holds the recurrence alone.
+
+The code table is read six cycles after the level table, from the bin carried
+down to S7, so that its 128-bit word arrives in S8 together with the chosen
+set. Only the bin and each set's residual and step travel down the pipeline.
+``code_out_valid`` is the common S0 valid delayed by the same 13 stages on
+the ungated clock, since all lanes have equal latency. A lane's output
+register holds 0 whenever its valid bit is 0.
+
+Units and memories
+------------------
+
+============= ==================== ========================== ==========================================
+Unit          Module               Macros per lane            Word
+============= ==================== ========================== ==========================================
+Gradient      ``crm_gradient``     2 line buffers, 256x128    16 pixels of ``I[11:4]``
+Score         ``crm_score``        none                       mask table in registers
+Candidate     ``crm_candidate``    level and code, 256x128    set k in bits ``16k+15:16k``
+Set choice    ``crm_set_choice``   none
+Dither        ``crm_dither``       dither, 128x64             8 thresholds of 8 bits
+Pattern       ``crm_pattern``      pattern, 128x64            2 patterns, bits ``23:0`` and ``55:32``
+============= ==================== ========================== ==========================================
+
+The three lanes hold 12 ``fakeram_256x128`` (16.72 x 84 um) and 6
+``fakeram7_128x64`` (16.72 x 21.6 um). Every macro has all its pins on one
+long edge in M4. Macros sit behind ``crm_sram_256x128`` and
+``crm_sram_128x64``, whose macro instance is ``u_macro``. The wrapper holds
+the chip enable low while ``scan_en`` is high. The platform ships no
+simulation model for ``fakeram7_128x64``, and the kit's model of
+``fakeram_256x128`` ORs written data into the old word, so ``models/``
+contains the project's own models of both.
+
+Gradient unit
+~~~~~~~~~~~~~
+
+The two line buffers hold rows y-1 and y-2 of the lane. The current row is
+packed 16 pixels to a word and written to the first buffer at the address
+that the previous row's word was read from, and that previous word goes on to
+the second buffer. Each buffer therefore sees one read and one write per 16
+pixels, plus one extra read and one extra write at the end of a line. A one-
+or two-entry pending write keeps the single-port macro from seeing two
+accesses in one cycle.
+
+The window is causal (rows y-2 to y, columns x-2 to x), so the lane never
+waits for the next pixel. Substitutions at the left edge, at the top of a
+field and beyond a short row are given in *Interface*, section "Window". When
+a row moves into the second buffer its valid length becomes the smaller of
+its own length and the length of the row after it, because only that many
+words were copied. Lengths are 13 bits wide so that 4,096 fits. The
+magnitude ``|gx| + |gy|`` is 11 bits.
+
+Score unit
+~~~~~~~~~~
+
+The gradient is classed by three 11-bit thresholds and the motion by three
+4-bit thresholds. The 8-bit mask is read from a 16-entry register table at
+``{motion class, gradient class}`` and is finished in S4. Set 0 is always
+permitted, so the mask is never empty. Mask bits at and above ``NUM_SETS``
+are ignored.
+
+Candidate unit
+~~~~~~~~~~~~~~
+
+For bin ``I[11:4]`` the level table gives each set's lower level and step,
+and the code table its lower and upper code. Residual, step and cost are
+defined in *Interface*, section "Candidates". Each lane has eight 12 x 12
+multipliers over S3 and S4, which are most of its area. The number of sets is
+the parameter ``NUM_SETS`` (6 to 8, default 8) and does not change the
+throughput.
+
+Dither and pattern units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dither read is issued in S7 at ``{F, y[3:0], x[3]}``, and the threshold
+is byte ``x[2:0]`` of the word. The product ``t S`` is formed in S9 and
+compared in S10, which keeps S9 out of SLVT. The pattern read is issued in
+S10 at ``code[7:1]``, and S11 takes the half that ``code[0]`` selects.
+
+Lane control and the register ring
+----------------------------------
+
+Each lane has an enable, an active bit and an idle state, defined in
+*Interface*, section "Lanes". ``crm_lane_control`` keeps them on the ungated
+clock together with the lane registers, and gives S0 two signals:
+``take`` (the lane processes this pixel) and ``first`` (its first pixel since
+activation). The register map is in *Interface*, section "Registers".
+
+The ring is a daisy chain with a valid/ready handshake at each port and a
+register slice at each hop. ``crm_ring_station`` decodes the 56-bit frames,
+serves one request at a time and holds ``ring_in_ready`` low meanwhile. Frame
+layout, the order of the answer checks and the staging of table sub-words are
+given in *Interface*, sections "Frames", "Tables" and "Answers". The staging
+carries a tag of lane, region and word with one valid bit per sub-word, and
+is emptied after every write of a highest sub-word whatever its answer.
+
+Each lane has a ``crm_table_port`` that carries a request across to ``clk``
+by a four-phase handshake. The station raises ``request`` with its payload
+(write flag, region, index and a whole 128-bit word) already stable, and
+holds both until it sees ``acknowledge``. Both levels cross through
+``crm_sync``. The port executes the request in one SRAM or register access
+and loads its answer registers (status and 32 bits of read data) only then.
+These registers are not reset. A core reset just after the acknowledge rose
+would otherwise clear a read's answer and return 0 with status ok.
+
+Three rules keep the handshake safe across resets:
+
+- the station watches ``rst_n`` through ``crm_sync``, and if the core enters
+  reset while it waits, it drops the request and answers core in reset
+- after a core reset the port executes nothing until it has seen the request
+  low
+- after a ring reset the station takes no frame until every lane's
+  acknowledge is low
+
+A write answered core in reset may or may not have taken effect, and you
+repeat the whole word from its lowest sub-word. The order of events where
+requests and pixels meet is given in *Interface*, section "Order of events".
+Enable writes and table accesses use the same port one at a time, so a lane
+cannot become active during a table access.
+
+Scan
+----
+
+The design has full scan in eight chains, and no chain crosses clocks.
+
+======= =================================================
+Chain   Flops
+======= =================================================
+0, 1    lane 0
+2, 3    lane 1
+4, 5    lane 2
+6       common core logic
+7       ring domain
+======= =================================================
+
+The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. ASAP7's scan flop has only a QN output, so the chains
+invert. ``scan_out`` is ANDed with ``scan_en`` and stays 0 in ``func``. No
+chain ends on the first stage of a synchronizer. The chain lengths are fixed
+from the scan netlist.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized from the macro area and the synthesized cell area at a
+starting utilization of 52% over the L. The figures below use the estimate
+of about 6,500 um2 of standard cells after scan. They are fixed again from
+the synthesized area at RTL freeze, and the floorplan script computes every
+position from the outline and from the macro sizes that it reads from the
+database.
+
+========================================== ================================= ===============
+Quantity                                   Derivation                        Value
+========================================== ================================= ===============
+Tall macros                                12 x 16.72 x 84 um                16,854 um2
+Short macros                               6 x 16.72 x 21.6 um               2,167 um2
+Standard cells after scan                  estimate                          6,500 um2
+L area                                     (19,021 + 6,500) / 0.52           49,080 um2
+Share of the box that the L keeps          1 - 0.35 x 0.40                   0.86
+Bounding box                               49,080 / 0.86, at 1.5:1           292.6 x 195.1 um
+Notch at the northeast corner              0.35 x 292.6 by 0.40 x 195.1      102.4 x 78.0 um
+Full-height part                           292.6 - 102.4 wide                190.2 x 195.1 um
+Short leg                                  102.4 wide, 195.1 - 78.0 high     102.4 x 117.0 um
+========================================== ================================= ===============
+
+Lane slices
+~~~~~~~~~~~
+
+The full-height part holds the twelve tall macros in two rows and three lane
+slices, lane 0 at the west. In each slice the two line buffers stand along
+the north edge and the level and code tables along the south edge. The two
+macros of each pair face their pin edges across the lane's channel, so the
+west one of each pair is mirrored about the y axis. The candidate tables are
+also flipped about the x axis (R180 on the west, MX on the east), so that
+their read-data pins, which fill the lowest 37 um of the pin edge in R0,
+face the middle band. No macro is turned by 90 degrees, which keeps its M4
+pins accessible.
+
+A strip of about 12 um is kept free along the notch's west inner edge for
+lane 2's output registers. The slices share what is left.
+
+================================ ============================== ============
+Quantity                         Derivation                     Value
+================================ ============================== ============
+Slice width                      (190.2 - 12) / 3               59.4 um
+Channel width                    59.4 - 2 x 16.72               26.0 um
+Middle band height               195.1 - 2 x 84                 27.1 um
+Candidate region                 26.0 x 84 + 59.4 x 27.1        3,790 um2
+Same, inside 2 um macro halos    24.0 x 82 + 57.4 x 23.1        3,120 um2
+Candidate and recurrence cells   7,800 cells                    1,334 um2
+Region density at the floorplan  1,334 / 3,790 (or / 3,120)     35% (43%)
+================================ ============================== ============
+
+Each lane's candidate region is its south channel plus its share of the
+middle band, and the recurrence flops are placed in it against the two
+candidate macros. The middle band also carries the input transport and the
+score unit. The floorplan check holds each region under 55% at the
+floorplan, because the cell density of the whole L outside the macros
+(about 22%) hides crowded channels. Repair and hold buffers are expected to
+add 16 to 31% to the region's cells, which takes it to about 56% inside the
+halos. Watch this region first when placement congests.
+
+The fit is checked at 6, 7 and 8 sets. With the candidate and recurrence
+cells scaled by the number of sets, the box shrinks to about 289.7 x 193.1
+um at 7 sets and 286.7 x 191.1 um at 6 sets. The channel is then 25.3 and
+24.7 um and the middle band 25.1 and 23.1 um.
+
+Short leg and pins
+~~~~~~~~~~~~~~~~~~
+
+The short leg (102.4 x 117.0 um) holds the six short tables, the dither and
+pattern logic of all lanes, the output registers of lanes 0 and 1 below the
+notch, and the ring station. The notch carries placement and routing
+blockages on every layer.
+
+============================= ====================================================== ====== =========== ==========
+Edge                          Ports                                                  Pins   Length      Layer
+============================= ====================================================== ====== =========== ==========
+West                          ``clk``, ``rst_n``, ``pix_in_*``                       53     195.1 um    M4
+Notch, south inner edge       ``code_out_data[47:0]`` (lanes 0 and 1)                48     102.4 um    M5
+Notch, west inner edge        ``code_out_data[71:48]`` (lane 2), ``code_out_valid``  25     78.0 um     M4
+South, under the short leg    ``ring_*``, ``scan_*``                                 136    102.4 um    M5
+============================= ====================================================== ====== =========== ==========
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. The power grid has M1 rails, M5 and M6 straps, a
+macro grid that reaches the SRAMs' M4 pins, and M7 to M9 straps, with M8 and
+M9 for power alone. The block's supply pins are on M9.
+
+Clock tree
+~~~~~~~~~~
+
+Each macro needs about 50 ps of hold at its M4 inputs at every corner. The
+tree builder would put the SRAMs on a macro tree of their own, clocked well
+before the lane's flops, and hold repair would then need about five buffers
+on each of the 2,094 macro inputs. To avoid that, the SRAM clock pins are
+taken off before the tree is built and joined to their lane's register tree
+afterwards. Clock wires are estimated on M5 (about 19 ohm/um) rather than
+at the platform's default of 51 ohm/um. About two hold buffers per SRAM
+input are then expected, about 4,200 cells, and hold repair is allowed that
+many.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup is timed at SS, 0.63 V, 100 C with 25 ps of uncertainty on ``clk``
+and 200 ps on ``ring_clk``. Hold is timed at SS and at FF, with 10 ps.
+Sign-off derates cells and nets by 5% and the SRAMs by 10%, because their
+view is typical only, so every figure that includes an SRAM is an estimate.
+
+====================================== ====================================== ===============
+Path                                   Derivation                             Budget
+====================================== ====================================== ===============
+Core period less setup uncertainty     841.7 - 25                             817 ps
+SRAM read                              218 ps in Liberty + 10%                240 ps
+Logic and wire after an SRAM read      817 - 240, less setup and 5% derate    about 520 ps
+Pixel input to the first flop          841.7 - 330 - 25, less setup           about 480 ps
+Output register to pin                 841.7 - 380 - 25, less clock-to-Q      about 375 ps
+Recurrence loop (estimate)             see below                              about 580 ps
+Recurrence setup slack in the base     kept for the ECO                       at least 150 ps
+Ring and scan ports                    10 ns - 5 ns - 0.2 ns                  4.8 ns
+Crossings and asynchronous inputs      ``set_max_delay``                      841.7 ps at most
+====================================== ====================================== ===============
+
+The restructured loop (a 3-bit state, an 8-to-1 mux of ``e``, one 12-bit
+compare, a 2-to-1 mux and the valid enable) is estimated at about 580 ps at
+SS. The ECO adds a 12-bit 2-to-1 mux in front of the compare, so the base
+must keep at least 150 ps of setup slack on that loop. Two stages were split
+to fit the period. The mask is finished in S4 so that S5 holds only the
+minimum (magnitude, classes, lookup and minimum in series would take about
+935 ps), and the dither product and the compare take S9 and S10 (about 845 ps
+together with derate).
+
+Cells
+~~~~~
+
+=============================== ============ ==================
+Part                            Per lane     All
+=============================== ============ ==================
+Gradient unit                   1,800        5,400
+Score unit                      400          1,200
+Candidate unit                  6,500        19,500
+Minimum and recurrence          1,300        3,900
+Dither unit                     900          2,700
+Pattern and output              200          600
+Table port and registers        900          2,700
+Common logic                                 1,500
+Synthesized                     12,000       about 37,500
+Hold buffers at the SRAMs                    about 4,200
+Clock tree and setup repair                  about 5,000 to 8,000
+Placed                                       about 47,000 to 50,000
+=============================== ============ ==================
+
+About 7,500 of the cells are scan flops. If the first synthesis lands far
+from 48,000 placed cells, ``NUM_SETS`` is set to the value that comes
+nearest, and the planned size is corrected if 8 sets still fall short. SLVT
+is at most 25% of the cells. Flops and the clock tree are LVT.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 2% of the supply per rail. Sign-off computes the drop at the
+typical corner (0.7 V), so each of VDD and VSS may drop 14 mV from the
+block's M9 pins. The power is that of the workload run on the final netlist
+at 1,188 MHz, with extracted parasitics.
+
+Every SRAM counts 2.5 mW in a cycle in which its chip enable is asserted and
+0.3 mW in any other cycle. In the workload an active lane reads its level,
+code, dither and pattern tables on every pixel, and each line buffer is
+accessed about 2 cycles in 16 (240 reads and 240 writes per buffer on a
+3,840-pixel line, plus one of each at its end).
+
+================================== ====== ============== ============
+SRAM                               Count  Mean power     Total
+================================== ====== ============== ============
+Level and code tables              6      2.5 mW         15.0 mW
+Dither and pattern tables          6      2.5 mW         15.0 mW
+Line buffers (12.6% accessed)      6      0.58 mW        3.5 mW
+All SRAMs, by the rule             18                    33.5 mW
+All SRAMs, as sign-off counts      18     2.5 mW         45.0 mW
+================================== ====== ============== ============
+
+The sign-off configuration can add only one power figure for each macro
+type, to every instance of it, so every SRAM is given 2.5 mW there. That is
+11.5 mW above the rule, all of it in the line buffers, and keeps the check on
+the safe side. The SRAMs alone then draw 64 mA per rail at 0.7 V. The standard cells' power comes from the
+same workload and has not been measured yet.
+
+Verification
+------------
+
+The specification and the reference model come first. The top-level
+testbench is written from *Interface* alone, independently of the RTL. It
+checks every output cycle against the model and reports its progress as it
+runs. Each run below is started as ``+test=NAME``.
+
+============== =================================================================== ================
+Run            What it does                                                        Covers
+============== =================================================================== ================
+workload       sustained full-rate stream, prints ``FIGURE peak_mpixels_per_s``    throughput,
+               and gives the activity for power                                    power
+tables         loads and reads back every table and register of every lane         
+ring_errors    sub-words out of order and interleaved, bad addresses, busy         R6
+               answers, frames for other stations and responses passing
+edges          line and field edges with no blanking, rows of 64/32/64 and         R4, R12
+               4,096/16/4,096 pixels, gaps of every length
+ramp           a ramp that changes bin every few pixels, line starts where         R1, R2
+               staying and switching differ
+enable         enable set and cleared mid-field, table and enable writes racing    R7, R13
+               a start of field
+core_reset     ``rst_n`` held 40 ns in mid-traffic, with every gate closed, in     R3, R5,
+               each ring cycle of a table transfer, and a pixel at the first       S1, S2, S3
+               allowed edge after release
+ring_reset     ``ring_rst_n`` held 40 ns in mid-traffic, in each cycle of a        R11
+               transfer, and a frame in the first cycle after release
+both_resets    both resets together at 40 ns, from a random start state and
+               in each cycle of a table transfer
+random         random traffic, settings and ring requests, several seeds
+============== =================================================================== ================
+
+The project's own scripts cover what sign-off does not measure.
+
+====================================================== ===========================================================
+Command                                                Checks
+====================================================== ===========================================================
+``make proof``                                         SBY proof that the restructured recurrence equals the direct form
+``make check-floorplan``                               utilization over the L, region density, keep-outs, pin sides,
+                                                       macro orientation, chains and routing layers
+``make place``                                         the flow through global placement, failing on an unconstrained
+                                                       endpoint, an unmatched constraint, an illegal macro or an
+                                                       unconnected supply
+``make early``                                         ``signoff run signoff/crm.toml --early``, constraints and taps
+                                                       on the placed database
+``make ci``                                            what CI runs: ``signoff run --only lock,design,bench``, the
+                                                       placement flow, the early sign-off and the floorplan check
+====================================================== ===========================================================
+
+A scan shift simulation through every chain, a short four-state simulation
+in Icarus in which no control output is unknown after reset, and a count of
+the Vt mix are planned and have no script yet. The design is signed off when
+``make signoff`` rebuilds both revisions from a clean checkout and
+``signoff run signoff/crm.toml`` and ``signoff run signoff/crm_eco.toml``
+both end in SIGNOFF PASS, with the project's scripts passing too. None of
+these has run yet, and no figure in this document is measured.
+
+Restructuring of the recurrence
+-------------------------------
+
+Direct form
+~~~~~~~~~~~
+
+The recurrence is defined in *Interface*, section "Set choice". With state
+``s``, penalty ``P``, costs ``c_j`` and permitted mask ``p``, each permitted
+set scores ``c_j + P`` if ``j != s`` and ``c_j`` otherwise. The lowest score
+wins, ties go to ``s`` and then to the lowest index. In this form the loop
+runs through an adder per set and an eight-way minimum with its tie rules.
+The direct form is kept in ``proof/`` as the reference.
+
+Restructured form
+~~~~~~~~~~~~~~~~~
+
+S5 computes the lowest permitted cost ``m`` and its lowest index ``kmin``,
+and S6 the excess ``e_j = c_j - m`` of every set. On a valid pixel, S7 then
+takes ``s`` as the next state if ``p_s`` and ``e_s <= P``, and ``kmin``
+otherwise.
+
+For the first pixel after activation the state is taken as 0, using
+``p_0 and e_0 <= P`` formed in S6. On a bubble the state holds, and reset
+clears it. The state register is ``state`` in ``u_set_choice``, which the
+ECO script finds by that name.
+
+No value needs a wider word than in the direct form. ``e_j`` is at most
+4,095 and fits 12 bits, ``P`` is 11 bits, and ``m`` always exists because
+set 0 is always permitted.
+
+Why the two forms agree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Take any valid pixel and let ``s`` be the state.
+
+If ``p_s`` and ``c_s <= m + P``, then ``s`` scores ``c_s``. Every other
+permitted ``j`` scores ``c_j + P >= m + P >= c_s``. So ``s`` has the lowest
+score, possibly tied, and wins because ties go to ``s``.
+
+Otherwise either ``s`` is not permitted, and every permitted set scores
+``c_j + P``, or ``s`` scores ``c_s > m + P``. In both cases ``kmin`` differs
+from ``s`` and scores ``m + P``, which no other set beats. Among the sets
+that tie at ``m + P`` the lowest index wins, and that is ``kmin`` by
+definition.
+
+The argument holds for any penalty that is not negative, so it also covers
+the ECO's doubled penalty.
+
+Proof
+~~~~~
+
+``make proof`` builds a miter of the direct form and ``crm_set_choice``
+(S5 to S7), fed the same free costs, masks and valid and first bits on every
+cycle, so gaps and first pixels are covered. The penalty is an arbitrary
+constant, because the lane changes it only while idle. The miter asserts
+that the chosen set is equal in every cycle from reset, and SBY proves this
+for all cycles at 6, 7 and 8 sets. The proof has not run yet.
+
+================= ====================================================== ===============
+Entry             Form                                                   Proof
+================= ====================================================== ===============
+Base              ``e_s <= P`` against ``s``, else ``kmin``              ``make proof``, not yet run
+ECO               ``e_s <= (h ? 2P : P)``                                its own, with the ECO
+================= ====================================================== ===============
+
+ECO revision
+~~~~~~~~~~~~
+
+After netlist freeze the switching penalty doubles when the previous pixel
+itself changed set. One history flop per lane holds ``h``, true when ``s``
+differs from the state before it. It updates on valid pixels only and is
+cleared with the state. The compare becomes ``e_s <= (h ? 2P : P)``, which
+adds the flop, a 3-bit inequality and a 12-bit 2-to-1 mux per lane, about 60
+gates in all. Both revisions are delivered, because the fix is not yet
+approved.
+
+The frozen design's RTL and scripts stay as they are. The ECO is a script on
+the frozen database, with its RTL and test changes as a patch in ``eco/``.
+Its flops join existing clock leaves and scan chains, and at most 300
+instances may be added, moved or resized. It has its own sign-off
+configuration, ``signoff/crm_eco.toml``, with the same limits, a
+``[frozen]`` table and its own targets.
