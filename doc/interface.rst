@@ -130,8 +130,10 @@ the mask table, with bit 0 forced to 1. Bit j permits set j.
 Candidates
 ~~~~~~~~~~
 
-The level-table word and the code-table word at address ``b = I[11:4]``
-hold set j in bits ``16j+15:16j``:
+The block is built with six candidate sets (parameter ``NUM_SETS``, 6 to 8).
+Sets 6 and 7 do not exist: their mask bits and table fields are ignored, and
+they are never chosen. The level-table word and the code-table word at address
+``b = I[11:4]`` hold set j in bits ``16j+15:16j``:
 
 ============ ============== ====================
 Table        Bits of entry  Field

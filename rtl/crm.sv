@@ -1,7 +1,7 @@
 // Applique-CRM top level
 
 module crm #(
-  parameter int NUM_SETS = 8,
+  parameter int NUM_SETS = 6,
   parameter int RING_STATION = 0
 ) (
   input  logic        clk,

@@ -1,7 +1,7 @@
 // Candidate unit
 
 module crm_candidate #(
-  parameter int NUM_SETS = 8
+  parameter int NUM_SETS = 6
 ) (
   input  logic                   clk,
   input  logic [11:0]            intensity_s1,

@@ -81,7 +81,11 @@ module crm_gradient (
 
   always_comb begin
     row_word_merged = row_word;
-    row_word_merged[8*byte_index_s1 +: 8] = value_s1;
+    for (int index = 0; index < 16; index++) begin
+      if (byte_index_s1 == 4'(index)) begin
+        row_word_merged[8*index +: 8] = value_s1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

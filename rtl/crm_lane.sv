@@ -1,7 +1,7 @@
 // Lane pipeline
 
 module crm_lane #(
-  parameter int NUM_SETS = 8
+  parameter int NUM_SETS = 6
 ) (
   input  logic         clk,
   input  logic         reset,

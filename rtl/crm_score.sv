@@ -1,7 +1,7 @@
 // Score unit
 
 module crm_score #(
-  parameter int NUM_SETS = 8
+  parameter int NUM_SETS = 6
 ) (
   input  logic                clk,
   input  logic [3:0]          motion_s1,

@@ -1,7 +1,7 @@
 // Set-choice recurrence
 
 module crm_set_choice #(
-  parameter int NUM_SETS = 8
+  parameter int NUM_SETS = 6
 ) (
   input  logic                   clk,
   input  logic                   reset,
