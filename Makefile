@@ -1,0 +1,134 @@
+# crm build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# Tools and folders
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/crm
+FLOW_REPORTS := $(FLOW_WORK)/reports/crm
+STAMP_DIR := $(FLOW_WORK)/stamps
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
+SYNTH_ODB := $(FLOW_RESULTS)/1_synth.odb
+
+# Yosys's ABC can hang when TERM is unset and TMPDIR is long.
+export TMPDIR := /tmp
+
+# Content stamps
+# A stage's stamp file is rewritten only when the content of its inputs or
+# its settings change, so an edit that leaves a file as it was rebuilds nothing.
+# A stage lists them in <stage>_inputs and <stage>_settings.
+.PHONY: FORCE
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs) /dev/null; echo '$($*_settings)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$*: inputs changed"; fi
+
+.PRECIOUS: $(STAMP_DIR)/%.sha
+
+# Physical stages
+-include flow/physical.mk
+
+# Synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) \
+  REPORTS_DIR=$(CURDIR)/$(FLOW_REPORTS) \
+  LOG_DIR=$(CURDIR)/$(FLOW_WORK)/logs/crm \
+  OBJECTS_DIR=$(CURDIR)/$(FLOW_WORK)/objects/crm \
+  NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(ORFS_DONT_USE)'
+synth_inputs := $(RTL) flow/config.mk constraints/crm_func.sdc
+synth_settings := $(FLOW_HOME) $(ORFS_DONT_USE)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
+	@test -n "$(filter %/crm.sv,$(RTL))" || { echo "synth: crm.sv is missing from the RTL"; exit 1; }
+	@echo "synth: Yosys through ORFS on $(words $(RTL)) RTL files"
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+	@echo "synth: cell count and area"
+	SYNTH_ODB=$(SYNTH_ODB) openroad -no_init -no_splash -exit -threads 1 flow/synth_report.tcl \
+	  | tee $(FLOW_REPORTS)/synth_area.txt
+
+# Testbench through sign-off
+CI_CHECKS := lock,design,bench
+
+.PHONY: bench
+bench:
+	@echo "bench: sign-off checks $(CI_CHECKS)"
+	signoff run signoff/crm.toml --only $(CI_CHECKS) --out build/signoff_bench -j $(NUM_CORES)
+
+# Set-choice proof
+PROOFS := $(sort $(wildcard proof/*.sby))
+proof_inputs := $(PROOFS) $(sort $(wildcard proof/*.sv)) rtl/crm_set_choice.sv
+proof_settings :=
+
+.PHONY: proof
+proof: build/proof/passed
+
+build/proof/passed: $(STAMP_DIR)/proof.sha
+	@test -n "$(PROOFS)" || { echo "proof: no .sby file in proof/"; exit 1; }
+	@mkdir -p build/proof
+	@for task in $(PROOFS); do \
+	  echo "proof: $$task"; \
+	  sby -f -j 4 --prefix build/proof/$$(basename $$task .sby) $$task; \
+	done
+	@touch $@
+
+# Constraints and taps before routing
+EARLY_INPUT ?= $(or $(PLACED_ODB),$(SYNTH_NETLIST))
+
+.PHONY: early
+early: $(EARLY_INPUT)
+	@echo "early: sign-off constraints and taps on $(EARLY_INPUT)"
+	signoff run signoff/crm.toml --early $(EARLY_INPUT) --out $(FLOW_WORK)/early -j $(NUM_CORES)
+
+# Full sign-off
+.PHONY: signoff
+signoff: $(or $(FINAL_STAGES),no-final-stage)
+	@echo "signoff: every check on the finished layout"
+	signoff run signoff/crm.toml -j $(NUM_CORES)
+
+.PHONY: no-final-stage
+no-final-stage:
+	@echo "signoff: the flow does not reach a routed layout yet"
+	@exit 1
+
+# Continuous integration
+# The bench runs even when the flow fails, so that one landing shows both.
+# The checks on the placed design run only once placement has passed.
+PLACED_CHECKS := early $(or $(FLOORPLAN_CHECK),check-floorplan)
+
+.PHONY: ci
+ci:
+	@failed=""; \
+	echo "ci: make bench"; \
+	$(MAKE) --no-print-directory bench || failed="$$failed bench"; \
+	echo "ci: make place"; \
+	if $(MAKE) --no-print-directory place; then \
+	  for step in $(PLACED_CHECKS); do \
+	    echo "ci: make $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed place (not run: $(PLACED_CHECKS))"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: all steps passed"
+
+# Clean
+.PHONY: clean
+clean:
+	rm -rf $(FLOW_WORK) build/proof build/signoff_bench build/signoff
