@@ -21,3 +21,9 @@ sdc = ["constraints/crm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/crm_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and scan_mode low"

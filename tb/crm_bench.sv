@@ -616,6 +616,35 @@ package crm_bench_pkg;
       return word;
     endfunction
 
+    // Steps stay small enough that most costs are exact, and some sets clip below or above.
+    function logic [127:0] make_cost_level_word(int bin);
+      logic [127:0] word = '0;
+      for (int j = 0; j < NUM_SETS; j++) begin
+        int kind = random_range(0, 9);
+        int step_units = (kind == 0) ? random_range(25, 70) : random_range(4, 24);
+        int lower;
+        if (kind == 1) lower = bin + random_range(1, 3);
+        else if (kind == 2) lower = bin - step_units - random_range(1, 3);
+        else lower = bin - random_range(0, step_units);
+        if (lower < 0) lower = 0;
+        if (lower > 255) lower = 255;
+        word[16*j +: 16] = {8'(step_units), 8'(lower)};
+      end
+      return word;
+    endfunction
+
+    // give every set its own two codes, so that any change of set shows
+    function logic [127:0] make_distinct_code_word(int lane);
+      logic [127:0] word = '0;
+      int first = random_range(0, code_count[lane] - 1);
+      if (code_count[lane] < 2 * NUM_SETS) fail($sformatf("bench: lane %0d has %0d codes, too few for distinct codes", lane, code_count[lane]));
+      for (int j = 0; j < NUM_SETS; j++) begin
+        word[16*j +: 8] = lane_codes[lane][(first + 2 * j) % code_count[lane]];
+        word[16*j+8 +: 8] = lane_codes[lane][(first + 2 * j + 1) % code_count[lane]];
+      end
+      return word;
+    endfunction
+
     function logic [63:0] make_pattern_word();
       logic [63:0] word = {random_word(), random_word()};
       word[23] = 1'b1;
@@ -645,7 +674,7 @@ package crm_bench_pkg;
     endfunction
 
     // choose bins and codes for a lane and load the words that scenes over them use
-    function void load_lane(int lane, int bin_total, int code_total, logic [3:0] fields, int dither_rows);
+    function void load_lane(int lane, int bin_total, int code_total, logic [3:0] fields, int dither_rows, bit exact_costs = 0);
       bit used_bin[256];
       bit used_code[256];
       bit used_pattern[128];
@@ -669,8 +698,13 @@ package crm_bench_pkg;
         end
       end
       for (int i = 0; i < bin_count[lane]; i++) begin
-        write_word(lane, REGION_LEVEL, lane_bins[lane][i], make_level_word(lane_bins[lane][i]));
-        write_word(lane, REGION_CODE, lane_bins[lane][i], make_code_word(lane));
+        if (exact_costs) begin
+          write_word(lane, REGION_LEVEL, lane_bins[lane][i], make_cost_level_word(lane_bins[lane][i]));
+          write_word(lane, REGION_CODE, lane_bins[lane][i], make_distinct_code_word(lane));
+        end else begin
+          write_word(lane, REGION_LEVEL, lane_bins[lane][i], make_level_word(lane_bins[lane][i]));
+          write_word(lane, REGION_CODE, lane_bins[lane][i], make_code_word(lane));
+        end
       end
       for (int i = 0; i < code_count[lane]; i++)
         if (!used_pattern[lane_codes[lane][i] >> 1]) begin
@@ -681,6 +715,51 @@ package crm_bench_pkg;
         if (fields[field])
           for (int row = 0; row < dither_rows; row++)
             for (int half = 0; half < 2; half++) write_word(lane, REGION_DITHER, 32 * field + 2 * row + half, {random_word(), random_word()});
+    endfunction
+
+    // Set 0 costs 4095 and sets 1 to 3 cost 0 with motion class 3, so the set chosen is the gradient class.
+    // The bins are flat A, flat B, stripe P and stripe Q. With A, B, P and Q at 30, 50 and 15 apart the
+    // magnitudes 0, 30, 60, 120 and 150 of the striped field fall in classes 0, 1, 2, 2 and 3.
+    function void load_probe_lane(int lane);
+      int base = 40 + 10 * lane;
+      int levels[4] = '{base, base + 30, base + 80, base + 95};
+      bin_count[lane] = 0;
+      foreach (levels[i]) begin
+        logic [127:0] level_word = '0;
+        logic [127:0] code_word = '0;
+        add_bin(lane, levels[i]);
+        level_word[15:0] = {8'd255, 8'd0};
+        for (int j = 1; j < NUM_SETS; j++) level_word[16*j +: 16] = {8'd0, 8'(levels[i])};
+        for (int j = 0; j < NUM_SETS; j++) code_word[16*j +: 16] = {2{lane_codes[lane][j]}};
+        write_word(lane, REGION_LEVEL, levels[i], level_word);
+        write_word(lane, REGION_CODE, levels[i], code_word);
+      end
+      write_register(lane, REGISTER_PENALTY, 32'h0);
+      write_register(lane, REGISTER_GRADIENT_THRESHOLD, 32'd1);
+      write_register(lane, REGISTER_GRADIENT_THRESHOLD + 1, 32'd45);
+      write_register(lane, REGISTER_GRADIENT_THRESHOLD + 2, 32'd135);
+      write_register(lane, REGISTER_MOTION_THRESHOLDS, 32'h0);
+      for (int i = 0; i < 3; i++) write_register(lane, REGISTER_MASK_TABLE + i, random_word());
+      write_register(lane, REGISTER_MASK_TABLE + 3, 32'h0804_0200);
+    endfunction
+
+    // Push rows flat at A, striped, flat at B and striped in turn. In an even row the two rows above
+    // differ from it and from each other, so a row above used past its length, or cut short, changes the class.
+    function void push_stripes(int lengths[$], int gap_percent = 0);
+      foreach (lengths[y])
+        for (int x = 0; x < lengths[y]; x++) begin
+          pixel_t pixel;
+          if (gap_percent > 0 && x > 0 && random_chance(gap_percent)) push_gap(random_range(1, 6));
+          pixel.valid = 1'b1;
+          pixel.sof = y == 0 && x == 0;
+          pixel.eol = x == lengths[y] - 1;
+          for (int lane = 0; lane < NUM_LANES; lane++) begin
+            int level = (y % 2 == 0) ? (y % 4) / 2 : 2 + (x / 3) % 2;
+            pixel.intensity[12*lane +: 12] = 12'(16 * lane_bins[lane][level] + random_range(0, 15));
+          end
+          pixel.motion = 12'(random_word());
+          pixel_queue.push_back(pixel);
+        end
     endfunction
 
     // give a scene value from 0 to 16 bins - 1, as ramps, bars, blocks, noise or rows

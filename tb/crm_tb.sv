@@ -626,6 +626,27 @@ module crm_tb;
     end
     wait_pixels_done();
     disable_all();
+
+    $display("edges: lanes loaded so that the chosen set shows the gradient class");
+    for (int lane = 0; lane < NUM_LANES; lane++) bench.load_probe_lane(lane);
+    ring_wait_idle();
+    enable_all(3'b111);
+
+    // Rows with many length bits set come before longer rows, and the row of 16 leaves the low bits clear.
+    $display("edges: striped and flat rows over every bit of the row length");
+    bench.push_stripes('{4096, 4095, 4096, 4095, 64, 16, 80, 18, 64, 34, 64, 35, 100, 67, 200, 131, 300, 259, 600, 515, 1100, 1027,
+                         2100, 2051});
+    wait_pixels_done();
+
+    $display("edges: striped and flat rows of random lengths, with gaps");
+    begin
+      int lengths[$];
+      for (int y = 0; y < 16; y++) lengths.push_back(bench.random_range(16, 300));
+      $display("edges: rows %p", lengths);
+      bench.push_stripes(lengths, 10);
+    end
+    wait_pixels_done();
+    disable_all();
   endtask
 
   task automatic test_ramp();
@@ -707,6 +728,22 @@ module crm_tb;
         bench.pixel_queue.push_back(pixel);
       end
     end
+    wait_pixels_done();
+    disable_all();
+
+    $display("ramp: three lanes with unsaturated costs, distinct codes for every set and small penalties");
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      bench.configure_lane(lane);
+      bench.write_register(lane, REGISTER_PENALTY, 32'(bench.random_range(0, 40)));
+      for (int i = 0; i < 4; i++) bench.write_register(lane, REGISTER_MASK_TABLE + i, bench.random_chance(50) ? 32'hffff_ffff : bench.random_word());
+      bench.load_lane(lane, 16, 2 * NUM_SETS + 4, 4'b1111, 4, 1);
+    end
+    ring_wait_idle();
+    enable_all(3'b111);
+
+    $display("ramp: two fields where exact costs decide between permitted sets");
+    bench.push_field(4, 256, 2);
+    bench.push_field(4, 256, 4, 5);
     wait_pixels_done();
     disable_all();
   endtask
@@ -977,6 +1014,46 @@ module crm_tb;
 
     stop_stream();
     disable_all();
+
+    // A port can still be executing when the station leaves its reset only with clk slower than ring_clk.
+    // Only a read frame follows the reset, because a port this slow would carry out a write frame that
+    // reaches the payload before its capture.
+    $display("ring_reset: ring_rst_n during table word writes with clk at 300 ns, a read passing through after it");
+    dropped = 0;
+    for (int step = 0; step < 24; step++) begin
+      int lane = step % NUM_LANES;
+      real offset = 500.0 + 100.0 * (step / NUM_LANES);
+      int word = bench.lane_bins[lane][step % bench.bin_count[lane]];
+      int other = bench.lane_bins[lane][(step + 1) % bench.bin_count[lane]];
+      logic [127:0] value = {bench.random_word(), bench.random_word(), bench.random_word(), bench.random_word()};
+      frame_t passing = make_frame(KIND_READ, 4'(RING_STATION + 1), 2'(lane), REGION_CODE, 11'(4 * other), bench.random_word());
+
+      for (int i = 0; i < 3; i++) bench.write_subword(lane, REGION_LEVEL, word, i, value[32*i +: 32]);
+      ring_wait_idle();
+      @(negedge clk);
+      clk_half_ns = 150.0;
+      fork
+        bench.ring_post(make_frame(KIND_WRITE, 4'(RING_STATION), 2'(lane), REGION_LEVEL, 11'(4 * word + 3), value[127:96]), 4'b0001);
+        begin
+          #(offset);
+          ring_reset_pulse();
+          bench.ring_post(passing);
+        end
+      join
+      ring_wait_idle();
+      repeat (6) @(posedge clk);
+
+      // check at full speed that only the word in flight may have changed
+      @(negedge clk);
+      clk_half_ns = clk_period_ns / 2.0;
+      if (bench.uncertain.size() > 0) dropped++;
+      resolve_uncertain();
+      bench.read_word(lane, REGION_LEVEL, other);
+      bench.read_word(lane, REGION_CODE, word);
+      ring_wait_idle();
+    end
+    $display("ring_reset: the reset dropped the write %0d times out of 24", dropped);
+    if (dropped == 0) bench.fail("the slow clk sweep never met a write in the station");
   endtask
 
 
