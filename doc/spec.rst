@@ -549,19 +549,46 @@ The direct form is kept in ``proof/`` as the reference.
 Restructured form
 ~~~~~~~~~~~~~~~~~
 
-S5 computes the lowest permitted cost ``m`` and its lowest index ``kmin``,
-and S6 the excess ``e_j = c_j - m`` of every set. On a valid pixel, S7 then
-takes ``s`` as the next state if ``p_s`` and ``e_s <= P``, and ``kmin``
-otherwise.
+``crm_set_choice`` computes everything that does not depend on the state
+``s`` ahead of S7, and leaves the loop only a select by the state.
 
-For the first pixel after activation the state is taken as 0, using
-``p_0 and e_0 <= P`` formed in S6. On a bubble the state holds, and reset
-clears it. The state register is ``state`` in ``u_set_choice``, which the
-ECO script finds by that name.
+===== ======================================================= ===============================================
+Stage Work                                                    Registers loaded at the end
+===== ======================================================= ===============================================
+S5    every pair of keys compared at once, minimum ``m`` and  ``minimum_s6``, ``lowest_s6``, ``cost_s6``,
+      its lowest index ``kmin``                               ``mask_s6``
+S6    limit ``m + P``, stay bit of every set, first-pixel     ``stay_s7``, ``lowest_s7``, ``first_choice_s7``
+      choice
+S7    next state, ``s`` if ``stay_s7[s]``, else ``kmin``      ``state``
+===== ======================================================= ===============================================
 
-No value needs a wider word than in the direct form. ``e_j`` is at most
-4,095 and fits 12 bits, ``P`` is 11 bits, and ``m`` always exists because
-set 0 is always permitted.
+In S5 a permitted set has its cost as key, and a set that is not permitted
+gets ``13'h1fff``, which is above every cost. A set wins (``winner_s5``) when
+its key is below the key of every lower index and not above the key of every
+higher index, so ties go to the lower index. All comparisons run in parallel,
+and the stage is one comparison and one AND deep.
+
+S6 decides for every set ``j`` whether it may stay:
+``stay_j = p_j and c_j <= m + P``. A permitted set has ``c_j >= m``, so this
+is the same as ``e_j = c_j - m <= P``. For the first pixel after activation
+the state is taken as 0, and S6 also forms its choice, 0 if ``stay_0`` and
+``kmin`` otherwise. ``stay_s7`` is 8 bits wide and zero above ``NUM_SETS``.
+
+On a valid pixel S7 loads ``first_choice_s7`` for a first pixel, and
+otherwise ``s`` if ``stay_s7[s]`` and ``lowest_s7`` if not. On a bubble the
+state holds, and reset clears it. The loop runs from the 3-bit state register
+through an 8-to-1 multiplexer of single bits and a 2-to-1 multiplexer back to
+the state, followed by the first-pixel select and the valid enable. It holds
+no arithmetic. The state register is ``state`` in ``u_set_choice``, which
+the ECO script finds by that name.
+
+The decisions were moved into S6 because placed timing at the slow corner
+showed the earlier form short on two paths. Its loop (state, 8-to-1
+multiplexer of the 12-bit excess, 12-bit compare, next state) missed by
+94 ps, and the three-step S5 minimum tree by 81 ps.
+
+``m + P`` is at most 6,142 and needs 13 bits, as does every key. ``m``
+always exists because set 0 is always permitted.
 
 Why the two forms agree
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,14 +616,17 @@ Proof
 cycle, so gaps and first pixels are covered. The penalty is an arbitrary
 constant, because the lane changes it only while idle. The miter asserts
 that the chosen set is equal in every cycle from reset, and SBY proves this
-for all cycles at 6, 7 and 8 sets. The proof has not run yet.
+for all cycles at 6, 7 and 8 sets. The proof is split into four groups of
+facts, each at the three set counts, and all twelve tasks pass in about
+130 s with four jobs. The groups and results are described in *Set-choice
+proofs*, section "Restructuring 2: stay decisions ahead of the loop".
 
-================= ====================================================== ===============
-Entry             Form                                                   Proof
-================= ====================================================== ===============
-Base              ``e_s <= P`` against ``s``, else ``kmin``              ``make proof``, not yet run
-ECO               ``e_s <= (h ? 2P : P)``                                its own, with the ECO
-================= ====================================================== ===============
+================= ========================================================== ===============================
+Entry             Form                                                       Proof
+================= ========================================================== ===============================
+Base              ``stay_s7[s]`` selects ``s`` or ``kmin``                   ``make proof``, twelve tasks pass
+ECO               ``h`` selects ``stay2_s7[s]`` or ``stay_s7[s]``            its own, with the ECO
+================= ========================================================== ===============================
 
 ECO revision
 ~~~~~~~~~~~~
@@ -604,10 +634,22 @@ ECO revision
 After netlist freeze the switching penalty doubles when the previous pixel
 itself changed set. One history flop per lane holds ``h``, true when ``s``
 differs from the state before it. It updates on valid pixels only and is
-cleared with the state. The compare becomes ``e_s <= (h ? 2P : P)``, which
-adds the flop, a 3-bit inequality and a 12-bit 2-to-1 mux per lane, about 60
-gates in all. Both revisions are delivered, because the fix is not yet
-approved.
+cleared with the state. For a first pixel ``h`` is taken as 0, so
+``first_choice_s7`` does not change. Both revisions are delivered, because
+the fix is not yet approved.
+
+In the restructured form a doubled penalty only adds a second stay vector.
+S6 forms ``stay2_j = p_j and c_j <= m + 2P`` beside ``stay_j``, S7 registers
+it as ``stay2_s7``, and the loop selects ``stay2_s7[s]`` when ``h`` is set
+and ``stay_s7[s]`` otherwise. The loop gains one 2-to-1 multiplexer of a
+single bit. ``m + 2P`` is at most 8,189 and still fits 13 bits.
+
+The added logic stays out of the loop, but it is not small. Each lane gains
+a 13-bit adder, one 13-bit comparison per set and eight S7 flops besides the
+history flop. A trial synthesis of ``crm_set_choice`` at 8 sets grows by
+about 290 cells, so the three lanes need several times the limit of 300
+changed instances given below. That limit or this form of the ECO must be
+revisited before the ECO is built.
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.

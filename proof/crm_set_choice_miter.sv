@@ -157,7 +157,8 @@ module crm_set_choice_miter #(
     end
   end
 
-  // Check the excess stage at S7
+  // Check the stay stage at S7
+  // The RTL keeps no minimum past S6, so the miter carries its own copy.
   logic [11:0] minimum_s7;
 
   always_ff @(posedge clk) begin
@@ -169,13 +170,19 @@ module crm_set_choice_miter #(
       `STAGE_FACT(!valid_s7);
     end
     if (settled) begin
-      `STAGE_FACT(u_set_choice.mask_s7 == mask_s7);
       `STAGE_FACT(mask_s7[0]);
       `STAGE_FACT(u_set_choice.lowest_s7 < NUM_SETS);
       `STAGE_FACT(u_set_choice.first_choice_s7
-                  == ((cost_s7[11:0] - minimum_s7 <= {1'b0, penalty}) ? 3'd0 : u_set_choice.lowest_s7));
+                  == (u_set_choice.stay_s7[0] ? 3'd0 : u_set_choice.lowest_s7));
+      for (int set = 0; set < 8; set++) begin
+        if (set < NUM_SETS) begin
+          `STAGE_FACT(u_set_choice.stay_s7[set]
+                      == (mask_s7[set] && cost_s7[12*set +: 12] - minimum_s7 <= {1'b0, penalty}));
+        end else begin
+          `STAGE_FACT(!u_set_choice.stay_s7[set]);
+        end
+      end
       for (int set = 0; set < NUM_SETS; set++) begin
-        `STAGE_FACT(u_set_choice.excess_s7[12*set +: 12] == cost_s7[12*set +: 12] - minimum_s7);
         if (mask_s7[set]) begin
           `STAGE_FACT(minimum_s7 <= cost_s7[12*set +: 12]);
         end
@@ -191,22 +198,16 @@ module crm_set_choice_miter #(
 
   // Repeat the decision on the direct state
   // Using the direct state keeps the order facts free of the state comparison.
-  logic [11:0] held_excess;
-  logic        held_permitted;
-  logic        held;
-  logic [2:0]  decision;
+  logic [2:0] decision;
 
   always_comb begin
-    held_excess = 12'd0;
-    held_permitted = 1'b0;
-    for (int set = 0; set < NUM_SETS; set++) begin
-      if (state_direct == 3'(set)) begin
-        held_excess = held_excess | u_set_choice.excess_s7[12*set +: 12];
-        held_permitted = held_permitted | mask_s7[set];
-      end
+    if (first_s7) begin
+      decision = u_set_choice.first_choice_s7;
+    end else if (u_set_choice.stay_s7[state_direct]) begin
+      decision = state_direct;
+    end else begin
+      decision = u_set_choice.lowest_s7;
     end
-    held = held_permitted && held_excess <= {1'b0, penalty};
-    decision = first_s7 ? u_set_choice.first_choice_s7 : (held ? state_direct : u_set_choice.lowest_s7);
   end
 
   // Order the decision before every other set

@@ -79,28 +79,69 @@ module crm_candidate #(
     end
   end
 
-  // Multiply for the cost over S3 and S4
-  // The low partial product is stored already shifted right by 4, since the cost
-  // drops those bits and the high partial product has none there.
-  logic [13:0] partial_low_s4 [NUM_SETS];
-  logic [17:0] partial_high_s4 [NUM_SETS];
+  // Reduce the S3 cost product to carry-save form
+  // The twelve partial products go through five levels of full adders, written as plain
+  // logic so that synthesis keeps the tree. The carry-propagate addition waits for S4.
+  logic [23:0] product_sum_s4 [NUM_SETS];
+  logic [23:0] product_carry_s4 [NUM_SETS];
 
   for (genvar set = 0; set < NUM_SETS; set++) begin : g_cost
-    logic [19:0] product;
+    logic [23:0] row [12];
+    logic [23:0] level_1 [8];
+    logic [23:0] level_2 [6];
+    logic [23:0] level_3 [4];
+    logic [23:0] level_4 [3];
+    logic [23:0] level_5 [2];
 
-    always_ff @(posedge clk) begin
-      partial_low_s4[set] <= 14'(({6'b0, residual_s3[set]} * {12'b0, complement_s3[set][5:0]}) >> 4);
-      partial_high_s4[set] <= {6'b0, residual_s3[set]} * {12'b0, complement_s3[set][11:6]};
+    // Form the partial products
+    for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_row
+      assign row[bit_index] = complement_s3[set][bit_index] ? (24'(residual_s3[set]) << bit_index) : 24'd0;
     end
 
-    assign product = {partial_high_s4[set], 2'b0} + {6'b0, partial_low_s4[set]};
+    // Reduce twelve rows to eight
+    for (genvar group = 0; group < 4; group++) begin : g_level_1
+      assign level_1[2*group] = row[3*group] ^ row[3*group+1] ^ row[3*group+2];
+      assign level_1[2*group+1] = ((row[3*group] & row[3*group+1]) | (row[3*group] & row[3*group+2]) | (row[3*group+1] & row[3*group+2])) << 1;
+    end
 
-    // Saturate the cost to 12 bits
+    // Reduce eight rows to six
+    for (genvar group = 0; group < 2; group++) begin : g_level_2
+      assign level_2[2*group] = level_1[3*group] ^ level_1[3*group+1] ^ level_1[3*group+2];
+      assign level_2[2*group+1] = ((level_1[3*group] & level_1[3*group+1]) | (level_1[3*group] & level_1[3*group+2]) | (level_1[3*group+1] & level_1[3*group+2])) << 1;
+    end
+    assign level_2[4] = level_1[6];
+    assign level_2[5] = level_1[7];
+
+    // Reduce six rows to four
+    for (genvar group = 0; group < 2; group++) begin : g_level_3
+      assign level_3[2*group] = level_2[3*group] ^ level_2[3*group+1] ^ level_2[3*group+2];
+      assign level_3[2*group+1] = ((level_2[3*group] & level_2[3*group+1]) | (level_2[3*group] & level_2[3*group+2]) | (level_2[3*group+1] & level_2[3*group+2])) << 1;
+    end
+
+    // Reduce four rows to three
+    assign level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
+    assign level_4[1] = ((level_3[0] & level_3[1]) | (level_3[0] & level_3[2]) | (level_3[1] & level_3[2])) << 1;
+    assign level_4[2] = level_3[3];
+
+    // Reduce three rows to two
+    assign level_5[0] = level_4[0] ^ level_4[1] ^ level_4[2];
+    assign level_5[1] = ((level_4[0] & level_4[1]) | (level_4[0] & level_4[2]) | (level_4[1] & level_4[2])) << 1;
+
     always_ff @(posedge clk) begin
-      if (|product[19:12]) begin
+      product_sum_s4[set] <= level_5[0];
+      product_carry_s4[set] <= level_5[1];
+    end
+
+    // Add in S4, drop four bits and saturate the cost to 12 bits
+    logic [23:0] product;
+
+    assign product = product_sum_s4[set] + product_carry_s4[set];
+
+    always_ff @(posedge clk) begin
+      if (|product[23:16]) begin
         cost_s5[12*set +: 12] <= 12'hfff;
       end else begin
-        cost_s5[12*set +: 12] <= product[11:0];
+        cost_s5[12*set +: 12] <= product[15:4];
       end
     end
   end

@@ -13,55 +13,60 @@ module crm_set_choice #(
   output logic [2:0]             state
 );
 
-  // Pad the S5 keys to eight
-  // A set that is not permitted, or does not exist, gets a key above every cost.
-  logic [12:0] key_s5 [8];
+  // S5 keys
+  // A set that is not permitted gets a key above every cost.
+  logic [12:0] key_s5 [NUM_SETS];
 
-  for (genvar set = 0; set < 8; set++) begin : g_key
-    if (set < NUM_SETS) begin : g_set
-      assign key_s5[set] = mask_s5[set] ? {1'b0, cost_s5[12*set +: 12]} : 13'h1fff;
-    end else begin : g_absent
-      assign key_s5[set] = 13'h1fff;
+  for (genvar set = 0; set < NUM_SETS; set++) begin : g_key
+    assign key_s5[set] = mask_s5[set] ? {1'b0, cost_s5[12*set +: 12]} : 13'h1fff;
+  end
+
+  // Compare every pair of keys at once
+  // A tree of comparisons is three compare-and-select steps deep. With every pair compared in
+  // parallel, the winner is one AND of compare results, so the stage is one comparison deep.
+  logic [NUM_SETS-1:0] below_s5 [NUM_SETS];
+
+  always_comb begin
+    for (int set = 0; set < NUM_SETS; set++) begin
+      for (int other = 0; other < NUM_SETS; other++) begin
+        below_s5[set][other] = key_s5[set] < key_s5[other];
+      end
     end
   end
 
-  // Find the lowest key, lower index on a tie
-  logic [12:0] key_pair_s5 [4];
-  logic [2:0]  index_pair_s5 [4];
-  logic [12:0] key_quad_s5 [2];
-  logic [2:0]  index_quad_s5 [2];
+  // Mark the lowest key, lower index on a tie
+  logic [NUM_SETS-1:0] winner_s5;
+
+  always_comb begin
+    for (int set = 0; set < NUM_SETS; set++) begin
+      winner_s5[set] = 1'b1;
+      for (int other = 0; other < NUM_SETS; other++) begin
+        if (other < set) begin
+          winner_s5[set] = winner_s5[set] & below_s5[set][other];
+        end
+        if (other > set) begin
+          winner_s5[set] = winner_s5[set] & !below_s5[other][set];
+        end
+      end
+    end
+  end
+
+  // Select the minimum and encode its index
   logic [11:0] minimum_s5;
   logic [2:0]  index_lowest_s5;
 
   always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      if (key_s5[2*pair+1] < key_s5[2*pair]) begin
-        key_pair_s5[pair] = key_s5[2*pair+1];
-        index_pair_s5[pair] = 3'(2*pair+1);
-      end else begin
-        key_pair_s5[pair] = key_s5[2*pair];
-        index_pair_s5[pair] = 3'(2*pair);
+    minimum_s5 = 12'd0;
+    index_lowest_s5 = 3'd0;
+    for (int set = 0; set < NUM_SETS; set++) begin
+      if (winner_s5[set]) begin
+        minimum_s5 = minimum_s5 | cost_s5[12*set +: 12];
+        index_lowest_s5 = index_lowest_s5 | 3'(set);
       end
-    end
-    for (int quad = 0; quad < 2; quad++) begin
-      if (key_pair_s5[2*quad+1] < key_pair_s5[2*quad]) begin
-        key_quad_s5[quad] = key_pair_s5[2*quad+1];
-        index_quad_s5[quad] = index_pair_s5[2*quad+1];
-      end else begin
-        key_quad_s5[quad] = key_pair_s5[2*quad];
-        index_quad_s5[quad] = index_pair_s5[2*quad];
-      end
-    end
-    if (key_quad_s5[1] < key_quad_s5[0]) begin
-      minimum_s5 = key_quad_s5[1][11:0];
-      index_lowest_s5 = index_quad_s5[1];
-    end else begin
-      minimum_s5 = key_quad_s5[0][11:0];
-      index_lowest_s5 = index_quad_s5[0];
     end
   end
 
-  // Register the S6 minimum and costs
+  // S6 minimum and costs
   logic [12*NUM_SETS-1:0] cost_s6;
   logic [NUM_SETS-1:0]    mask_s6;
   logic [11:0]            minimum_s6;
@@ -74,53 +79,40 @@ module crm_set_choice #(
     lowest_s6 <= index_lowest_s5;
   end
 
-  // Form the excess of every set
-  logic [12*NUM_SETS-1:0] excess_s6;
+  // Decide for every set whether it may stay
+  // A set stays when it is permitted and its excess over the minimum is within the penalty,
+  // that is when its cost is at most the minimum plus the penalty. Deciding this for every
+  // set here leaves the loop only a select by the state.
+  logic [12:0]         limit_s6;
+  logic [NUM_SETS-1:0] stay_s6;
 
-  for (genvar set = 0; set < NUM_SETS; set++) begin : g_excess
-    assign excess_s6[12*set +: 12] = cost_s6[12*set +: 12] - minimum_s6;
+  assign limit_s6 = {1'b0, minimum_s6} + {2'b0, penalty};
+
+  for (genvar set = 0; set < NUM_SETS; set++) begin : g_stay
+    assign stay_s6[set] = mask_s6[set] & ({1'b0, cost_s6[12*set +: 12]} <= limit_s6);
   end
 
-  // Choose for a first pixel, whose state is 0
-  logic       stay_zero_s6;
+  // Choice for a first pixel, whose state is 0
   logic [2:0] first_choice_s6;
 
-  assign stay_zero_s6 = mask_s6[0] & (excess_s6[11:0] <= {1'b0, penalty});
-  assign first_choice_s6 = stay_zero_s6 ? 3'd0 : lowest_s6;
+  assign first_choice_s6 = stay_s6[0] ? 3'd0 : lowest_s6;
 
-  // Register the S7 recurrence inputs
-  logic [12*NUM_SETS-1:0] excess_s7;
-  logic [NUM_SETS-1:0]    mask_s7;
-  logic [2:0]             lowest_s7;
-  logic [2:0]             first_choice_s7;
+  // S7 inputs of the recurrence
+  logic [7:0] stay_s7;
+  logic [2:0] lowest_s7;
+  logic [2:0] first_choice_s7;
 
   always_ff @(posedge clk) begin
-    excess_s7 <= excess_s6;
-    mask_s7 <= mask_s6;
+    stay_s7 <= 8'(stay_s6);
     lowest_s7 <= lowest_s6;
     first_choice_s7 <= first_choice_s6;
   end
 
-  // Select the current set's excess
-  logic [11:0] current_excess;
-  logic        current_permitted;
-
-  always_comb begin
-    current_excess = 12'd0;
-    current_permitted = 1'b0;
-    for (int set = 0; set < NUM_SETS; set++) begin
-      if (state == 3'(set)) begin
-        current_excess = current_excess | excess_s7[12*set +: 12];
-        current_permitted = current_permitted | mask_s7[set];
-      end
-    end
-  end
-
-  // Stay within the penalty, else take the minimum
+  // Stay or move to the lowest cost
   logic       keep;
   logic [2:0] next_state;
 
-  assign keep = current_permitted & (current_excess <= {1'b0, penalty});
+  assign keep = stay_s7[state];
   assign next_state = first_s7 ? first_choice_s7 : (keep ? state : lowest_s7);
 
   always_ff @(posedge clk) begin
