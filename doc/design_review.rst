@@ -5,7 +5,11 @@ Every row below is a fault of the plan that a concrete case showed, with the
 fix now in the specification and the test or run that covers it. R1 to R16
 come from the review of the plan before design work. S1 to S3 come from a
 second review of the reset and ring handling. Test names are testbench runs
-(``+test=NAME``). None of the tests or runs named here has been run yet.
+(``+test=NAME``). Every testbench run named here passes on the RTL of commit
+4c9593b, and so does the proof of the recurrence. The floorplan check and the
+placed timing are recorded in ``runs/`` (run 6). The first clock tree, which
+covers R10, has not been built yet, and the crossings check of sign-off,
+which covers S1, runs only on a final netlist.
 
 .. list-table::
    :header-rows: 1

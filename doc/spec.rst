@@ -125,10 +125,10 @@ Stage    Work
 S0       input register at the west edge (ungated ``clk``), stream counters
 S1       transport to the lane, level-table read at bin ``I[11:4]``, line-buffer schedule
 S2       residual ``r`` and ``S - r`` of every set, window column shift
-S3       cost multipliers, Sobel sums
-S4       cost multipliers, gradient magnitude, classes and mask
-S5       minimum permitted cost ``m`` and its lowest index ``kmin``
-S6       excess ``e_k = c_k - m`` of every set
+S3       cost products reduced to carry-save form, Sobel sums
+S4       cost addition and saturation, gradient magnitude, classes and mask
+S5       minimum permitted cost ``m`` and its lowest index ``kmin``, every pair compared at once
+S6       stay decision of every set (``c_k <= m + P``), choice for a first pixel
 S7       set-choice recurrence, code-table and dither-table reads issued
 S8       chosen set's residual, step, codes and threshold selected
 S9       dither product ``t S``
@@ -412,10 +412,12 @@ Ring and scan ports                    10 ns - 5 ns - 0.2 ns                  4.
 Crossings and asynchronous inputs      ``set_max_delay``                      841.7 ps at most
 ====================================== ====================================== ===============
 
-The restructured loop (a 3-bit state, an 8-to-1 mux of ``e``, one 12-bit
-compare, a 2-to-1 mux and the valid enable) is estimated at about 580 ps at
-SS. The ECO adds a 12-bit 2-to-1 mux in front of the compare, so the base
-must keep at least 150 ps of setup slack on that loop. Two stages were split
+The first restructuring of the loop (a 3-bit state, an 8-to-1 mux of ``e``,
+one 12-bit compare, a 2-to-1 mux and the valid enable) was estimated at about
+580 ps at SS, and missed by 94 ps once placed. The second restructuring
+leaves the loop a select of one stay bit and a 2-to-1 mux, which has at least
+341.9 ps of slack after placement (run 6 in ``runs/``). The base must keep at
+least 150 ps of setup slack on that loop for the ECO. Two stages were split
 to fit the period. The mask is finished in S4 so that S5 holds only the
 minimum (magnitude, classes, lookup and minimum in series would take about
 935 ps), and the dither product and the compare take S9 and S10 (about 845 ps
@@ -650,6 +652,13 @@ history flop. A trial synthesis of ``crm_set_choice`` at 8 sets grows by
 about 290 cells, so the three lanes need several times the limit of 300
 changed instances given below. That limit or this form of the ECO must be
 revisited before the ECO is built.
+
+A smaller form uses the fact that ``h`` can only be set when the state has
+just moved to the lowest-cost set of the previous pixel (or to its first
+choice). S6 then needs one comparison, of the cost of that one candidate
+against ``m + 2P``, behind a 6-to-1 multiplexer of costs, and S7 keeps one
+more flop. That is about 100 cells a lane, still near the limit for three
+lanes. The choice between these forms is open.
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.
