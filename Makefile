@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	  | tee $(FLOW_REPORTS)/synth_area.txt
 
 # Testbench through sign-off
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: bench
 bench:
@@ -109,7 +109,7 @@ no-final-stage:
 # Continuous integration
 # The bench runs even when the flow fails, so that one landing shows both.
 # The checks on the placed design run only once placement has passed.
-PLACED_CHECKS := early $(or $(FLOORPLAN_CHECK),check-floorplan)
+PLACED_CHECKS := early check-floorplan
 
 .PHONY: ci
 ci:

@@ -1,0 +1,279 @@
+Floorplan
+=========
+
+The block is an L. Its bounding box is 1.5 times as wide as it is tall, and
+the formatter's bit-plane buffer takes a notch of 35% of the width and 40% of
+the height at the northeast corner. The full-height part of the L holds the
+twelve tall SRAMs in three lane slices, lane 0 at the west. The short leg
+below the notch holds the six short SRAMs, the ring station and the ring and
+scan ports. You build the floorplan and the placement with::
+
+  make pnr-place
+
+The stages read the synthesized netlist (``PNR_NETLIST``) and the functional
+constraints (``PNR_SDC``), and write one database per stage to ``build/pnr``:
+
+=================== ============================================================
+Database            Contents
+=================== ============================================================
+``2_floorplan.odb`` Die, rows, notch blockage and obstructions, routing layers
+``3_macros.odb``    SRAMs placed with halos, rows cut, candidate regions
+``3_pins.odb``      Ports placed, ``pin_order.txt`` written
+``3_pdn.odb``       Taps, end caps and the power grid
+``3_scan.odb``      Every flop replaced by its scan twin
+``4_gpl.odb``       Global placement
+``4_place.odb``     Scan chains stitched, design repaired and legalized
+=================== ============================================================
+
+Every size below is computed by the scripts from the netlist and the LEF
+views, and printed as the stage runs. The figures in this document are those
+for the synthesized netlist at six sets.
+
+Outline
+-------
+
+The outline is sized so that the standard cells after scan and the SRAMs
+fill 52% of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Standard cells after scan
+     - netlist area plus scan growth
+     - 7,031 um2
+   * - SRAMs
+     - 12 of 16.72 x 84 um and 6 of 16.72 x 21.6 um
+     - 19,021 um2
+   * - Area of the L
+     - (cells + SRAMs) / 0.52
+     - 50,099 um2
+   * - Bounding box
+     - L / (1 - 0.35 x 0.40)
+     - 58,255 um2
+   * - Height
+     - sqrt(box / 1.5) in whole rows
+     - 197.10 um
+   * - Width
+     - 1.5 x height in whole sites
+     - 295.65 um
+   * - Notch corner
+     - (0.65 W, 0.60 H) in whole sites and rows
+     - (192.186, 118.26) um
+
+The scan growth is the width that each flop gains when it becomes an
+``SDFH`` cell, 0.073 um2 per flop at the x1 drive (556 um2 for 7,629 flops).
+The height is rounded to whole rows of 0.27 um and the width to whole sites
+of 0.054 um, so the utilization lands within 0.2% of the target.
+
+The core is inset by 1.08 um (four rows) from the die on every side. Rails at
+the die edge lose their vias to the straps above, which leaves the edge rows
+unpowered, so the inset is needed. The ports sit in this margin.
+
+The notch carries a hard placement blockage and an obstruction on every
+routing layer, and its rows are cut back to the notch's west edge. On M1 and
+M2 the obstruction starts 0.036 um above the notch edge, because the top row
+of the short leg shares its rail with that edge.
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power
+alone.
+
+Lane slices
+-----------
+
+The full-height part runs from the core edge to the notch's west edge. A
+strip of 12 um along that edge is kept free of SRAMs for lane 2's output
+registers, and the rest is split into three equal slices:
+
+- slice width = (notch x - core inset - 12 um) / 3
+- channel width = slice width - 2 x 16.72 um - 2 um
+- middle band = core height - 2 x 84 um
+
+The 2 um gap sits between the back of one slice's east SRAM and the back of
+the next slice's west SRAM, so that neither SRAM lies in the other's halo.
+Each candidate region is the lane's south channel plus its part of the middle
+band. Its cells are the named cells of the lane's ``u_candidate`` and
+``u_set_choice`` and the logic that synthesis left unnamed in front of them,
+back to the next register, SRAM or named cell. The floorplan stage repeats
+the sizing at 6, 7 and 8 sets, scaling the candidate and set-choice cells
+with the number of sets, and stops if a channel is under 20 um or a region's
+density would pass 55%. The 20 um keeps
+room between two facing pin edges for their hold buffers and the first logic
+stage behind each pin.
+
+==== ====== ====== ===== ======= ===== ==============
+Sets Width  Height Slice Channel Band  Region density
+==== ====== ====== ===== ======= ===== ==============
+6    295.65 197.10 59.70 24.26   26.94 38.3%
+7    298.89 199.26 60.40 24.96   29.10 41.9%
+8    302.13 201.42 61.11 25.67   31.26 45.0%
+==== ====== ====== ===== ======= ===== ==============
+
+Lengths are in um. The region density here is an estimate from the
+synthesized cell area. The placement stage measures it again on the scan
+netlist.
+
+Macro placement
+---------------
+
+SRAMs are found by their LEF class and sorted by the lane index and the
+wrapper in their instance path (``line_buffer``, ``level_table`` and
+``code_table``, ``dither``, ``pattern``). The fakeram pins all lie on the
+west edge in R0, with the read data in the lowest 37 um. No SRAM is turned
+by 90 degrees, so the M4 pins keep their access.
+
+============================ ========== ============ ===============================
+SRAM                         Position   Orientation  Pin edge faces
+============================ ========== ============ ===============================
+Line buffer, west            north edge MY           east, read data to the band
+Line buffer, east            north edge R0           west, read data to the band
+Code table, west             south edge R180         east, read data to the band
+Level table, east            south edge MX           west, read data to the band
+Dither table                 short leg  R0           west
+Pattern table                short leg  R0           west
+============================ ========== ============ ===============================
+
+Within a pair, the instance that sorts first by name goes west. The short
+leg is split into three lane columns with each SRAM against the east side of
+its column. The pattern table stands 12 um below the notch, which leaves
+room for the output registers of lanes 0 and 1, and the dither table stands
+one halo below it.
+
+Each SRAM has a 2 um halo on every side, and the rows are cut around it. An
+SRAM's x is a whole number of sites, and its y puts the centres of its M4
+pins on the M4 tracks (pitch 0.048 um, offset 0.012 um). A mirrored SRAM gets
+its own offset, since its pins sit at 84 um less their R0 height.
+
+Pins
+----
+
+Ports are spread evenly over their edge on the layer's tracks, with 2 um
+kept clear at each end. The order follows the data flow, and within a bus
+it follows the bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - West, middle band, from south to north
+     - M4
+     - lane 0 intensity and motion, ``pix_in_valid``, ``pix_in_sof``,
+       ``pix_in_eol``, ``clk``, ``rst_n``, then lanes 1 and 2
+   * - Notch, south inner edge, from west to east
+     - M5
+     - ``code_out_data[0]`` to ``[47]`` (lanes 0 and 1)
+   * - Notch, west inner edge, from south to north
+     - M4
+     - ``code_out_valid``, then ``code_out_data[48]`` to ``[71]`` (lane 2)
+   * - South, below the short leg, from west to east
+     - M5
+     - ``scan_in``, ``scan_en``, ``scan_mode``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``,
+       ``ring_out_data``, ``ring_out_valid``, ``ring_out_ready``,
+       ``scan_out``
+
+The pin stage writes ``build/pnr/pin_order.txt`` from the database, one port
+a line with its edge, layer and centre, in the order along each edge. Give
+this file to the formatter owner.
+
+Power grid
+----------
+
+=============== ========= ========= ======== ============================
+Layer           Width     Pitch     Offset   Use
+=============== ========= ========= ======== ============================
+M1, M2          0.018 um  0.54 um   0        rails along the rows
+M5              0.12 um   5.4 um    0.3 um   core straps
+M5 over SRAMs   0.12 um   2.16 um   1.0 um   reach the SRAMs' M4 pins
+M6              0.288 um  5.4 um    0.513 um core straps
+M7              0.544 um  10.8 um   1.0 um   core straps
+M8, M9          1.6 um    21.6 um   2.0 um   core straps and supply pins
+=============== ========= ========= ======== ============================
+
+The vias from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9
+one of 0.114 um, because the default arrays break the cut spacing. M8 and M9
+have no resistance in the platform's RC values, so any later stage that
+analyses the grid must set their layer resistance first (8.4e-3 and 8.9e-3
+ohm a square). The stage fails if any grid shape enters the notch or if
+``check_power_grid`` finds an unconnected shape.
+
+Tap cells stand every 25 um in each row, and each row piece beside an SRAM
+ends in a tap at both ends. No cell is then more than 30 um from a tap,
+including in the short rows of the middle band.
+
+Scan
+----
+
+Every ``DFFHQNx*`` flop is replaced by the ``SDFHx*`` cell of the same drive
+and threshold voltage, with ``SE`` on ``scan_en``. The swap is done in the
+database, because ``scan_replace`` crashes on this platform. A flop with no
+scan twin stops the stage.
+
+After global placement the flops are stitched by location into eight
+chains:
+
+===== ============================================= ==========
+Chain Flops                                         Clock
+===== ============================================= ==========
+0, 1  lane 0, south half and north half             ``clk``
+2, 3  lane 1, south half and north half             ``clk``
+4, 5  lane 2, south half and north half             ``clk``
+6     common core logic                             ``clk``
+7     ring station                                  ``ring_clk``
+===== ============================================= ==========
+
+A flop's clock is found by following its clock pin back through clock gates
+and buffers to a port. Within a chain the flops are taken in stripes of
+5.4 um from south to north, alternating direction. A flop whose data input
+comes from another clock domain or from ``rst_n`` or ``ring_rst_n`` is the
+first stage of a synchronizer, and no chain ends on one. Each ``scan_out``
+bit is driven by an AND of its chain's last ``QN`` and ``scan_en``. The stage
+writes every chain in order to ``build/pnr/scan_chains.txt``. The ASAP7 scan
+flop has only ``QN``, so every chain inverts.
+
+Placement
+---------
+
+The stage stops if a constraint in ``PNR_SDC`` matches nothing, and, once
+the chains are stitched, if any endpoint is unconstrained.
+
+The candidate regions guide the floorplan, not the placer. Global placement
+is timing and routability driven over the whole L, and keeps each lane's
+logic against its own macro pins. Scan stitching, ``repair_design``,
+legalization and ``repair_timing`` follow.
+
+``repair_design`` skips nets that case analysis holds constant, and
+``scan_en`` reaches every scan flop. The stage lifts the case analysis of
+such inputs for the repair and sets it again afterwards. Timing is then
+reported at the slow corner with ideal clocks, in
+``build/pnr/reports/4_place_setup.rpt``, and the remaining slew,
+capacitance and fanout violations in ``4_place_drv.rpt``.
+
+Checks
+------
+
+Run ``make check-floorplan`` after placement. It reads ``4_place.odb``,
+``3_scan.odb`` and the flow settings, reports how many candidate cells each
+region holds after placement, and fails on any of these:
+
+- utilization over the L at the floorplan outside 52% +- 2%
+- a candidate region over 55% cell density at the floorplan
+- a notch of the wrong size, with rows, or without an obstruction on every
+  routing layer
+- an SRAM in the notch, outside the die, off the manufacturing grid, in
+  another's halo, without a halo, or turned other than R0, MX, MY or R180
+- a port on the wrong edge or layer, or a supply port below M8
+- signal routing layers other than M2 to M7 in the settings or the database
+- a flop without scan, an ``SE`` not on ``scan_en``, a chain count other
+  than eight, a chain that crosses clocks or lanes, ends on a synchronizer's
+  first stage or does not end in the AND with ``scan_en``, or a scan flop in
+  no chain
+
+``make check-floorplan-fault`` shows the check failing on two altered inputs
+kept in ``tests/cases``. One is a settings file that lets signals route up
+to M9. The other is a script that moves a short SRAM into the notch of a copy
+of ``4_place.odb`` and turns it by 90 degrees.
