@@ -56,11 +56,14 @@ set_output_delay {*}$ring_reference -max 5000 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # Scan ports
-# Give the scan ports the shift mode's hold budget and no setup budget. They carry no
-# functional data, and this way the flow repairs hold from scan_in.
-set_input_delay {*}$core_reference 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Give scan_in the pixel inputs' budget. It carries no data while scan_en is low, but the scan
+# inputs of the first flops in each chain stay constrained and the flow repairs their hold.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_reference -max 330 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_input_delay {*}$ring_reference -max 330 [get_ports scan_in[7]]
+set_input_delay {*}$ring_reference -min 0 [get_ports scan_in[7]]
 set_output_delay {*}$core_reference 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$ring_reference 0 [get_ports scan_in[7]]
 set_output_delay {*}$ring_reference 0 [get_ports scan_out[7]]
 
 # Asynchronous resets
