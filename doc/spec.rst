@@ -416,7 +416,7 @@ The first restructuring of the loop (a 3-bit state, an 8-to-1 mux of ``e``,
 one 12-bit compare, a 2-to-1 mux and the valid enable) was estimated at about
 580 ps at SS, and missed by 94 ps once placed. The second restructuring
 leaves the loop a select of one stay bit and a 2-to-1 mux, which has at least
-341.9 ps of slack after placement (run 6 in ``runs/``). The base must keep at
+349.8 ps of slack after placement (run 6 in ``runs/``). The base must keep at
 least 150 ps of setup slack on that loop for the ECO. Two stages were split
 to fit the period. The mask is finished in S4 so that S5 holds only the
 minimum (magnitude, classes, lookup and minimum in series would take about

@@ -5,36 +5,44 @@ laser-projector DLP controller. Its three lanes, one per color, each take one
 12-bit pixel per cycle at 1,188 MHz and return a 24-subfield bit pattern to
 the bit-plane formatter 14 cycles later. Tables and settings load through a
 daisy-chained register ring on its own 100 MHz clock. The block is flat, in
-ASAP7, with 18 SRAM macros and about 48,000 cells on an L-shaped outline
+ASAP7, with 18 SRAM macros and about 51,000 placed cells on an L-shaped outline
 whose notch holds the formatter's buffer.
 
 ![Placement of crm](runs/img/placement.png)
 
-The placement picture above is not made yet, because the design has not been
-placed. It will be written by the placement run.
+The picture shows run 6 after placement. SRAMs are grey-blue and the notch is
+dark grey. Lanes 0, 1 and 2 are red, green and blue: named registers in a
+light shade, candidate and set-choice logic in a dark one. The ring station is
+purple, other cells orange, and the candidate regions of the floorplan pale
+yellow.
 
-The design is not signed off. No run has been made, and every measured
-figure below is still open.
+The design is not signed off. It has been synthesized and placed at full
+size; the clock tree, routing and the full sign-off run have not been made
+yet, so hold, routing, power and IR drop are still open.
 
 ## Targets
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1,188 MHz (841.7 ps), 25 ps uncertainty | not yet measured |
-| Hold at SS and FF | met, 10 ps uncertainty | not yet measured |
-| Ring clock | 100 MHz, 200 ps setup uncertainty | not yet measured |
-| Pixel input delay | 330 ps | not yet measured |
-| Output delay to the formatter | 380 ps | not yet measured |
-| Ring port delays | 5 ns | not yet measured |
-| Peak throughput per lane (workload run) | 1,188 Mpixel/s | not yet measured |
-| Pixel latency | at most one line plus 24 cycles | not yet measured |
-| Set-choice recurrence | one pixel per lane per cycle, no added cycle | not yet measured |
-| Recurrence setup slack in the base | at least 150 ps | not yet measured |
-| SLVT cells | at most 25% | not yet measured |
-| Static IR drop | at most 2% per rail | not yet measured |
-| Placed cells | about 48,000 | not yet measured |
-| Utilization over the L at the floorplan | 52% | not yet measured |
-| ECO size | at most 300 instances added, moved or resized | not yet measured |
+Timing figures are at SS, 0.63 V, 100 C with 5% derates and the
+specification's uncertainty, after placement with ideal clocks and
+estimated parasitics. Runs are recorded in `runs/index.rst`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS | 841.7 ps, 25 ps uncertainty | +46.7 ps worst slack, 0 TNS (placed, ideal clocks) | run 6, 5d3692d |
+| Hold at SS and FF | met, 10 ps uncertainty | not yet measured (no clock tree) | |
+| Ring clock | 100 MHz, 200 ps setup uncertainty | met at placement (no negative slack in any group) | run 6, 5d3692d |
+| Pixel input delay | 330 ps | included in run 6's timing | run 6, 5d3692d |
+| Output delay to the formatter | 380 ps | included in run 6's timing | run 6, 5d3692d |
+| Ring port delays | 5 ns | included in run 6's timing | run 6, 5d3692d |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s (workload run of the bench) | bench, 4c9593b |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | bench, 4c9593b |
+| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | proof, 4c9593b |
+| Recurrence setup slack in the base | at least 150 ps | +349.8 ps, worst lane (placed) | run 6, 5d3692d |
+| SLVT cells | at most 25% | 7.6% of placed cells | run 6, 5d3692d |
+| Static IR drop | at most 2% per rail | not yet measured | |
+| Placed cells | about 48,000 | 51,249 (taps aside), before clock tree and hold repair | run 6, 5d3692d |
+| Utilization over the L | 52% | 52.0% at the floorplan, 52.5% placed | run 6, 5d3692d |
+| ECO size | at most 300 instances | not yet built | |
 
 ## Documents
 
@@ -75,4 +83,4 @@ Each step can also be run alone:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make place` | runs the flow through global placement |
 | `make early` | runs `signoff run signoff/crm.toml --early` on the placed design |
-| `make signoff` | rebuilds both revisions to GDS and runs the full sign-off (hours, outside CI) |
+| `make signoff` | will rebuild both revisions to GDS and run the full sign-off; it stops with a message until the clock tree, routing and ECO stages exist |
