@@ -72,7 +72,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench`, the flow through global
+It runs `signoff run --only lock,design,bench,mutants`, the flow through global
 placement, the floorplan check and `signoff run signoff/crm.toml --early`.
 Each step can also be run alone:
 
