@@ -45,4 +45,11 @@ that way, but it leaves lane 2's candidate logic about 100 um from its level
 and code tables, and global routing has to show whether the band and the
 short leg route.
 
+The floorplan check was also run on a bad input, the settings file
+``tests/cases/signal_layers_settings.tcl`` that lets signals reach M9, against
+run 6's database. It failed as it should::
+
+  check_floorplan: FAIL routing_layers: settings M2-M9, database levels 2-7, target M2-M7
+  check_floorplan: 13 passed, 1 failed
+
 Not checked here: hold, clock tree, routing and congestion.
