@@ -16,6 +16,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 4   placement, one global placement     353265b +1.7       0.0       n/a    n/a      n/a   7,277         ``02-first-placement.rst``
 5   synthesis, restructured set choice  4c9593b not timed  not timed n/a    n/a      n/a   6,475         ``05-restructured-placement.rst``
 6   placement                           5d3692d +46.7      0.0       n/a    n/a      n/a   7,293         ``05-restructured-placement.rst``
+7   CI flow from a clean clone          61905dc +17.3      0.0       n/a    n/a      n/a   7,296         ``07-ci-placement.rst``
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Hold, overflow and DRC count come with the clock tree and routing, which no

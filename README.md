@@ -10,7 +10,7 @@ whose notch holds the formatter's buffer.
 
 ![Placement of crm](runs/img/placement.png)
 
-The picture shows run 6 after placement. SRAMs are grey-blue and the notch is
+The picture shows run 7 after placement. SRAMs are grey-blue and the notch is
 dark grey. Lanes 0, 1 and 2 are red, green and blue: named registers in a
 light shade, candidate and set-choice logic in a dark one. The ring station is
 purple, other cells orange, and the candidate regions of the floorplan pale
@@ -28,20 +28,20 @@ estimated parasitics. Runs are recorded in `runs/index.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, 25 ps uncertainty | +46.7 ps worst slack, 0 TNS (placed, ideal clocks) | run 6, 5d3692d |
+| Core clock, setup at SS | 841.7 ps, 25 ps uncertainty | +17.3 ps worst slack, 0 TNS (placed, ideal clocks) | run 7, 61905dc |
 | Hold at SS and FF | met, 10 ps uncertainty | not yet measured (no clock tree) | |
-| Ring clock | 100 MHz, 200 ps setup uncertainty | met at placement (no negative slack in any group) | run 6, 5d3692d |
-| Pixel input delay | 330 ps | included in run 6's timing | run 6, 5d3692d |
-| Output delay to the formatter | 380 ps | included in run 6's timing | run 6, 5d3692d |
-| Ring port delays | 5 ns | included in run 6's timing | run 6, 5d3692d |
+| Ring clock | 100 MHz, 200 ps setup uncertainty | met at placement (no negative slack in any group) | run 7, 61905dc |
+| Pixel input delay | 330 ps | included in run 7's timing | run 7, 61905dc |
+| Output delay to the formatter | 380 ps | included in run 7's timing | run 7, 61905dc |
+| Ring port delays | 5 ns | included in run 7's timing | run 7, 61905dc |
 | Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s (workload run of the bench) | bench, 4c9593b |
 | Pixel latency | at most one line plus 24 cycles | 14 cycles | bench, 4c9593b |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | proof, 4c9593b |
-| Recurrence setup slack in the base | at least 150 ps | +349.8 ps, worst lane (placed) | run 6, 5d3692d |
-| SLVT cells | at most 25% | 7.6% of placed cells | run 6, 5d3692d |
+| Recurrence setup slack in the base | at least 150 ps | +362.5 ps, worst lane (placed) | run 7, 61905dc |
+| SLVT cells | at most 25% | 7.6% of placed cells | run 7, 61905dc |
 | Static IR drop | at most 2% per rail | not yet measured | |
-| Placed cells | about 48,000 | 51,249 (taps aside), before clock tree and hold repair | run 6, 5d3692d |
-| Utilization over the L | 52% | 52.0% at the floorplan, 52.5% placed | run 6, 5d3692d |
+| Placed cells | about 48,000 | 51,249 (taps aside), before clock tree and hold repair | run 7, 61905dc |
+| Utilization over the L | 52% | 52.0% at the floorplan, 52.5% placed | run 7, 61905dc |
 | ECO size | at most 300 instances | not yet built | |
 
 ## Documents
