@@ -746,6 +746,101 @@ module crm_tb;
     bench.push_field(4, 256, 4, 5);
     wait_pixels_done();
     disable_all();
+
+    ramp_choice_limits();
+  endtask
+
+  // Every lane gets the same bins. A(s) makes set s cheapest, and B(s, q) puts set s at or just past
+  // the minimum plus the penalty. C(k, b) gives set k a residual of 1,024 and a complement of 2^b, so
+  // only one partial product of its cost is nonzero, and the other sets cost 768.
+  task automatic ramp_choice_limits();
+    int penalty_value = 256;
+    int first_bin_a = 20;
+    int first_bin_b = 40;
+    int first_bin_c = 100;
+    // residual and step of the lowest set and of the state set in units of 16, then 1 where the state stays
+    int kinds[4][5] = '{'{4, 16, 8, 16, 1}, '{8, 16, 8, 18, 1}, '{12, 28, 13, 29, 1}, '{4, 16, 5, 18, 0}};
+    int cost[NUM_SETS];
+    int order[NUM_LANES][NUM_SETS * 24];
+    int length = 0;
+
+    $display("ramp: three lanes with costs at the stay limit, penalty %0d, all sets permitted", penalty_value);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [127:0] code_word = '0;
+      for (int j = 0; j < NUM_SETS; j++) code_word[16*j +: 16] = {8'(2 * (40 + j) + 1), 8'(2 * (40 + j))};
+      for (int j = 0; j < NUM_SETS; j++) bench.write_word(lane, REGION_PATTERN, 40 + j, 128'(bench.make_pattern_word()));
+      bench.write_register(lane, REGISTER_PENALTY, 32'(penalty_value));
+      for (int i = 0; i < 4; i++) bench.write_register(lane, REGISTER_MASK_TABLE + i, 32'hffff_ffff);
+
+      // load the A and C bins
+      for (int s = 0; s < NUM_SETS; s++) begin
+        logic [127:0] level_a = '0;
+        for (int j = 0; j < NUM_SETS; j++) level_a[16*j +: 16] = (j == s) ? {8'd0, 8'(first_bin_a + s)} : {8'd255, 8'd0};
+        bench.write_word(lane, REGION_LEVEL, first_bin_a + s, level_a);
+        bench.write_word(lane, REGION_CODE, first_bin_a + s, code_word);
+        for (int b = 4; b < 12; b++) begin
+          logic [127:0] level_c = '0;
+          int bin_c = first_bin_c + 8 * s + b - 4;
+          for (int j = 0; j < NUM_SETS; j++)
+            level_c[16*j +: 16] = (j == s) ? {8'(64 + (1 << (b - 4))), 8'(bin_c - 64)} : {8'd16, 8'(bin_c - 4)};
+          bench.write_word(lane, REGION_LEVEL, bin_c, level_c);
+          bench.write_word(lane, REGION_CODE, bin_c, code_word);
+        end
+      end
+
+      // load the B bins, the lowest set differing per lane
+      for (int s = 0; s < NUM_SETS; s++) begin
+        int lowest = (s + 1 + lane) % NUM_SETS;
+        for (int q = 0; q < 4; q++) begin
+          logic [127:0] level_b = '0;
+          int bin_b = first_bin_b + NUM_SETS * q + s;
+          for (int j = 0; j < NUM_SETS; j++) begin
+            if (j == lowest) level_b[16*j +: 16] = {8'(kinds[q][1]), 8'(bin_b - kinds[q][0])};
+            else if (j == s) level_b[16*j +: 16] = {8'(kinds[q][3]), 8'(bin_b - kinds[q][2])};
+            else level_b[16*j +: 16] = {8'd255, 8'd0};
+          end
+          bench.write_word(lane, REGION_LEVEL, bin_b, level_b);
+          bench.write_word(lane, REGION_CODE, bin_b, code_word);
+        end
+      end
+
+      // order the pixels
+      length = 0;
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int q = 0; q < 4; q++) begin
+          order[lane][length++] = first_bin_a + s;
+          order[lane][length++] = first_bin_a + s;
+          order[lane][length++] = first_bin_b + NUM_SETS * q + s;
+          order[lane][length++] = first_bin_b + NUM_SETS * q + s;
+        end
+        for (int b = 4; b < 12; b++) order[lane][length++] = first_bin_c + 8 * s + b - 4;
+      end
+    end
+    ring_wait_idle();
+
+    // check the model on the kinds before trusting it
+    for (int q = 0; q < 4; q++) begin
+      cost = '{default: 4095};
+      cost[1] = 16 * kinds[q][0] * (kinds[q][1] - kinds[q][0]);
+      cost[0] = 16 * kinds[q][2] * (kinds[q][3] - kinds[q][2]);
+      if ((choose_set(cost, 8'hff, 0, penalty_value) == 0) != kinds[q][4])
+        bench.fail($sformatf("model: kind %0d, costs %0d and %0d, does not choose as the set-choice rule says", q, cost[1], cost[0]));
+    end
+    enable_all(3'b111);
+
+    $display("ramp: two rows of %0d pixels over the limit bins", length);
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < length; x++) begin
+        pixel_t pixel;
+        pixel.valid = 1'b1;
+        pixel.sof = y == 0 && x == 0;
+        pixel.eol = x == length - 1;
+        for (int lane = 0; lane < NUM_LANES; lane++) pixel.intensity[12*lane +: 12] = 12'(16 * order[lane][x]);
+        pixel.motion = 12'(bench.random_word());
+        bench.pixel_queue.push_back(pixel);
+      end
+    wait_pixels_done();
+    disable_all();
   endtask
 
   task automatic test_enable();
