@@ -13,8 +13,14 @@ draw::
   FAIL  mutants      1 of 2 items passed, 166 s
           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
 
-The bench gained directed cases for the two survivors that show at the ports
-(see the commit that follows this record).
+The ramp run then gained directed cases for the two survivors that show at
+the ports, a stay decision exactly at the minimum plus the penalty and costs
+made by single partial products (commit 4e653f2). With them the default draw
+catches 26 of 30 and 18 of 20. The survivors left are the lane clock-gate
+enable and its test pin, a pixel with both ``pix_in_sof`` and ``pix_in_eol``
+(outside the specification), an early acknowledge that only a core clock
+slower than the ring clock would show, a redundant reset term and a
+row-word update on bubbles that rewrites the same byte.
 
 The placement differs from run 6 only in the SDC: scan_in now has a 330 ps
 budget in func. Timing-driven placement weighs its paths, and the worst slack
