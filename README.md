@@ -10,7 +10,8 @@ whose notch holds the formatter's buffer.
 
 ![Placement of crm](runs/img/placement.png)
 
-The picture shows run 7 after placement. SRAMs are grey-blue and the notch is
+The picture shows run 7 after placement, drawn by `flow/scripts/picture.tcl`
+(`make pnr-picture`). SRAMs are grey-blue and the notch is
 dark grey. Lanes 0, 1 and 2 are red, green and blue: named registers in a
 light shade, candidate and set-choice logic in a dark one. The ring station is
 purple, other cells orange, and the candidate regions of the floorplan pale
