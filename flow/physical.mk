@@ -34,22 +34,41 @@ pnr-scan: $(PNR_DIR)/3_scan.odb
 pnr-place: $(PNR_DIR)/4_place.odb
 pnr-picture: $(PNR_DIR)/4_place.png
 
-$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SCRIPTS)/floorplan.tcl $(PNR_SETTINGS)
+# Stage stamps
+# Each stage hashes its scripts and the stamp of the stage before it, so a checkout whose files
+# are unchanged in content reuses the databases already under build/.
+pnr_floorplan_inputs := $(PNR_NETLIST) $(PNR_SCRIPTS)/floorplan.tcl $(PNR_SCRIPTS)/regions.tcl $(PNR_SETTINGS)
+pnr_floorplan_settings := $(PNR_DIR) $(PNR_THREADS) $(FLOW_HOME)
+pnr_macros_inputs := $(STAMP_DIR)/pnr_floorplan.sha $(PNR_SCRIPTS)/macros.tcl
+pnr_pins_inputs := $(STAMP_DIR)/pnr_macros.sha $(PNR_SCRIPTS)/pins.tcl
+pnr_pdn_inputs := $(STAMP_DIR)/pnr_pins.sha $(PNR_SCRIPTS)/pdn.tcl
+pnr_scan_inputs := $(STAMP_DIR)/pnr_pdn.sha $(PNR_SCRIPTS)/scan_replace.tcl
+pnr_place_inputs := $(STAMP_DIR)/pnr_scan.sha $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/regions.tcl $(PNR_SDC)
+
+$(STAMP_DIR)/pnr_floorplan.sha: $(PNR_NETLIST)
+$(STAMP_DIR)/pnr_macros.sha: $(STAMP_DIR)/pnr_floorplan.sha
+$(STAMP_DIR)/pnr_pins.sha: $(STAMP_DIR)/pnr_macros.sha
+$(STAMP_DIR)/pnr_pdn.sha: $(STAMP_DIR)/pnr_pins.sha
+$(STAMP_DIR)/pnr_scan.sha: $(STAMP_DIR)/pnr_pdn.sha
+$(STAMP_DIR)/pnr_place.sha: $(STAMP_DIR)/pnr_scan.sha
+
+# Stages
+$(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/pnr_floorplan.sha
 	$(call pnr_stage,floorplan,2_floorplan)
 
-$(PNR_DIR)/3_macros.odb: $(PNR_DIR)/2_floorplan.odb $(PNR_SCRIPTS)/macros.tcl
+$(PNR_DIR)/3_macros.odb: $(STAMP_DIR)/pnr_macros.sha | $(PNR_DIR)/2_floorplan.odb
 	$(call pnr_stage,macros,3_macros)
 
-$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/3_macros.odb $(PNR_SCRIPTS)/pins.tcl
+$(PNR_DIR)/3_pins.odb: $(STAMP_DIR)/pnr_pins.sha | $(PNR_DIR)/3_macros.odb
 	$(call pnr_stage,pins,3_pins)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pins.odb $(PNR_SCRIPTS)/pdn.tcl
+$(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pnr_pdn.sha | $(PNR_DIR)/3_pins.odb
 	$(call pnr_stage,pdn,3_pdn)
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_pdn.odb $(PNR_SCRIPTS)/scan_replace.tcl
+$(PNR_DIR)/3_scan.odb: $(STAMP_DIR)/pnr_scan.sha | $(PNR_DIR)/3_pdn.odb
 	$(call pnr_stage,scan_replace,3_scan)
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_scan.odb $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SDC)
+$(PNR_DIR)/4_place.odb: $(STAMP_DIR)/pnr_place.sha | $(PNR_DIR)/3_scan.odb
 	$(call pnr_stage,place,4_place)
 
 $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb $(PNR_SCRIPTS)/picture.tcl
