@@ -50,4 +50,4 @@ Fixes
 - Cost product in carry-save form: S3 reduces the twelve partial products to
   a sum and a carry vector, and S4 adds them and saturates.
 
-Runs 5 and 6 show the result (``05-restructured-placement.rst``).
+Runs 5 and 6 show the result.

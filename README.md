@@ -25,7 +25,7 @@ yet, so hold, routing, power and IR drop are still open.
 
 Timing figures are at SS, 0.63 V, 100 C with 5% derates and the
 specification's uncertainty, after placement with ideal clocks and
-estimated parasitics. Runs are recorded in `runs/index.rst`.
+estimated parasitics. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
