@@ -30,8 +30,10 @@ $(STAMP_DIR)/%.sha: FORCE
 
 .PRECIOUS: $(STAMP_DIR)/%.sha
 
-# Physical stages
+# Physical stages, hand-off views and the project's own checks
 -include flow/physical.mk
+-include flow/views.mk
+-include flow/checks.mk
 
 # Synthesis
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -63,7 +65,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	  | tee $(FLOW_REPORTS)/synth_area.txt
 
 # Testbench through sign-off
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: bench
 bench:
@@ -96,15 +98,22 @@ early: $(EARLY_INPUT)
 	signoff run signoff/crm.toml --early $(EARLY_INPUT) --out $(FLOW_WORK)/early -j $(NUM_CORES)
 
 # Full sign-off
-.PHONY: signoff
-signoff: $(or $(FINAL_STAGES),no-final-stage)
-	@echo "signoff: every check on the finished layout"
-	signoff run signoff/crm.toml -j $(NUM_CORES)
+# The sign-off command and every own check run even when one of them fails, so that one
+# run lists every miss. The target fails if any of them did.
+FINAL_STAGES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+OWN_CHECKS := check-scan-shift check-four-state check-bench-figures check-vt check-utilization clock-report
 
-.PHONY: no-final-stage
-no-final-stage:
-	@echo "signoff: the flow does not reach a routed layout yet"
-	@exit 1
+.PHONY: signoff
+signoff: $(FINAL_STAGES) views
+	@failed=""; \
+	echo "signoff: every check on the finished layout"; \
+	signoff run signoff/crm.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
 
 # Continuous integration
 # The bench runs even when the flow fails, so that one landing shows both.
@@ -131,4 +140,4 @@ ci:
 # Clean
 .PHONY: clean
 clean:
-	rm -rf $(FLOW_WORK) build/proof build/signoff_bench build/signoff
+	rm -rf $(FLOW_WORK) $(PNR_DIR) build/proof build/signoff_bench build/signoff build/views build/checks

@@ -4,8 +4,9 @@ Integration notes
 ``crm`` is a flat ASAP7 block with an L-shaped outline. It sits beside the
 pixel path's motion compensator on its west side and wraps around the
 bit-plane formatter's buffer, which takes the notch at its northeast corner.
-The outline is about 292.6 x 195.1 um with a notch of about 102.4 x 78.0 um,
-and is fixed again from the synthesized area at RTL freeze. Two revisions
+The die is 295.65 x 197.10 um with a notch of 103.46 x 78.84 um from
+(192.186, 118.260) to the northeast corner, fixed from the synthesized area
+at RTL freeze. Two revisions
 are delivered, the base and the ECO revision, with the same outline, pins,
 clock tree and port timing. Use either one in the same place.
 

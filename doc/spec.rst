@@ -288,25 +288,38 @@ Outline
 ~~~~~~~
 
 The outline is sized from the macro area and the synthesized cell area at a
-starting utilization of 52% over the L. The figures below use the estimate
-of about 6,500 um2 of standard cells after scan. They are fixed again from
-the synthesized area at RTL freeze, and the floorplan script computes every
-position from the outline and from the macro sizes that it reads from the
-database.
+starting utilization of 52% over the L. The figures below are those of the
+frozen RTL (run 5's netlist, rebuilt unchanged in run 8's flow). The
+floorplan script computes the outline and every position from them and from
+the macro sizes, which it reads from the database.
 
 ========================================== ================================= ===============
 Quantity                                   Derivation                        Value
 ========================================== ================================= ===============
 Tall macros                                12 x 16.72 x 84 um                16,854 um2
 Short macros                               6 x 16.72 x 21.6 um               2,167 um2
-Standard cells after scan                  estimate                          6,500 um2
-L area                                     (19,021 + 6,500) / 0.52           49,080 um2
+Standard cells, synthesized                51,247 cells                      6,474.6 um2
+Growth from scan flops                     7,629 flops, SDFH against DFFHQN  556.2 um2
+L area                                     (19,020.7 + 7,030.8) / 0.52       50,099 um2
 Share of the box that the L keeps          1 - 0.35 x 0.40                   0.86
-Bounding box                               49,080 / 0.86, at 1.5:1           292.6 x 195.1 um
-Notch at the northeast corner              0.35 x 292.6 by 0.40 x 195.1      102.4 x 78.0 um
-Full-height part                           292.6 - 102.4 wide                190.2 x 195.1 um
-Short leg                                  102.4 wide, 195.1 - 78.0 high     102.4 x 117.0 um
+Bounding box (die)                         on the placement grid, at 1.5:1   295.65 x 197.10 um
+Notch at the northeast corner              from (192.186, 118.260)           103.46 x 78.84 um
+L area as built                            58,272.6 - 8,156.8                50,115.5 um2
+Full-height part                           192.19 wide                       192.19 x 197.10 um
+Short leg                                  103.46 wide, 118.26 high          103.46 x 118.26 um
 ========================================== ================================= ===============
+
+The die includes a margin of 1.08 um between its edge and the rows on every
+side.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the netlist of run 5, which the flow of runs 7 and 8
+rebuilds unchanged. The outline above is fixed from it and can join the
+locked limits. A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, given in its commit and run record. The
+functional change after freeze is made as an ECO on the routed database.
 
 Lane slices
 ~~~~~~~~~~~
@@ -327,13 +340,12 @@ lane 2's output registers. The slices share what is left.
 ================================ ============================== ============
 Quantity                         Derivation                     Value
 ================================ ============================== ============
-Slice width                      (190.2 - 12) / 3               59.4 um
-Channel width                    59.4 - 2 x 16.72               26.0 um
-Middle band height               195.1 - 2 x 84                 27.1 um
-Candidate region                 26.0 x 84 + 59.4 x 27.1        3,790 um2
-Same, inside 2 um macro halos    24.0 x 82 + 57.4 x 23.1        3,120 um2
-Candidate and recurrence cells   7,800 cells                    1,334 um2
-Region density at the floorplan  1,334 / 3,790 (or / 3,120)     35% (43%)
+Slice width                      (192.19 - 1.08 - 12) / 3       59.70 um
+Channel width                    59.70 - 2 x 16.72 - halos      24.26 um
+Middle band height               197.10 - 2 x 1.08 - 2 x 84     26.94 um
+Candidate region                 as built by the floorplan      about 3,700 um2
+Candidate and recurrence cells   synthesized, 6 sets            3,431.6 um2 for three lanes
+Region density at the floorplan  floorplan stage, 6 sets         38.3%
 ================================ ============================== ============
 
 Each lane's candidate region is its south channel plus its share of the
@@ -377,15 +389,30 @@ M9 for power alone. The block's supply pins are on M9.
 Clock tree
 ~~~~~~~~~~
 
-Each macro needs about 50 ps of hold at its M4 inputs at every corner. The
-tree builder would put the SRAMs on a macro tree of their own, clocked well
-before the lane's flops, and hold repair would then need about five buffers
-on each of the 2,094 macro inputs. To avoid that, the SRAM clock pins are
-taken off before the tree is built and joined to their lane's register tree
-afterwards. Clock wires are estimated on M5 (about 19 ohm/um) rather than
-at the platform's default of 51 ohm/um. About two hold buffers per SRAM
-input are then expected, about 4,200 cells, and hold repair is allowed that
-many.
+The tree builder makes one tree for the ungated registers of ``clk`` (the
+input stage, the core side of the table ports and the reset synchronizer),
+one below each lane clock gate, and one for ``ring_clk``. Its buffers are
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, and clock wires are estimated on
+M5 (about 19 ohm/um) rather than at the platform's default of 51 ohm/um.
+The tree builder balances the ungated tree against the lane trees, and the
+stage inserts delay buffers at the head of the ungated tree only if its mean
+arrival falls more than 15 ps behind the lanes'.
+
+Each macro needs 50 ps of hold at its M4 inputs at every corner. The SRAM
+clock pins are taken off before the tree is built, because the tree builder
+would otherwise give them a macro tree of their own. Afterwards each SRAM gets
+one ``BUFx4`` at its clock pin, driven from the net below its lane tree's
+root buffer. The macro is then clocked up to about 75 ps ahead of its lane
+registers, so write data and addresses meet the SRAM hold time with few
+buffers and the read data gains the same setup. Joined to the nearest leaf of
+the lane tree instead, a macro at the edge of the lane was clocked up to
+180 ps after the lane registers. The plan allows about 4,200 hold buffers,
+two for each SRAM input.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean arrival at the registers, and setup and hold are repaired
+at SS and FF with a hold margin of 10 ps. Run 8 in ``runs/`` gives the
+measured latency, skew and buffer counts.
 
 Budgets
 -------

@@ -6,7 +6,9 @@ PNR_SDC ?= constraints/crm_func.sdc
 PNR_THREADS ?= 8
 PNR_SCRIPTS := flow/scripts
 PNR_SETTINGS := $(PNR_SCRIPTS)/settings.tcl $(PNR_SCRIPTS)/load.tcl
+PNR_LATE_SETTINGS := $(PNR_SCRIPTS)/settings_route.tcl $(PNR_SCRIPTS)/corners.tcl
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS)
@@ -20,7 +22,7 @@ define pnr_stage
 	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_DIR)/logs/$(2).log; exit $$status; fi
 endef
 
-.PHONY: place pnr-floorplan pnr-macros pnr-pins pnr-pdn pnr-scan pnr-place pnr-picture check-floorplan check-floorplan-fault
+.PHONY: place pnr-floorplan pnr-macros pnr-pins pnr-pdn pnr-scan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-picture pnr-pictures check-floorplan check-floorplan-fault
 
 # The placed database is also what the early sign-off run reads
 PLACED_ODB := $(PNR_DIR)/4_place.odb
@@ -32,7 +34,13 @@ pnr-pins: $(PNR_DIR)/3_pins.odb
 pnr-pdn: $(PNR_DIR)/3_pdn.odb
 pnr-scan: $(PNR_DIR)/3_scan.odb
 pnr-place: $(PNR_DIR)/4_place.odb
+pnr-cts: $(PNR_DIR)/5_cts.odb
+pnr-grt: $(PNR_DIR)/5_grt.odb
+pnr-route: $(PNR_DIR)/6_route.odb
+pnr-final: $(PNR_DIR)/6_final.odb
+pnr-gds: $(PNR_DIR)/6_final.gds
 pnr-picture: $(PNR_DIR)/4_place.png
+pnr-pictures: $(PNR_DIR)/6_final.png $(PNR_DIR)/5_grt_congestion.png
 
 # Stage stamps
 # Each stage hashes its scripts and the stamp of the stage before it, so a checkout whose files
@@ -44,6 +52,12 @@ pnr_pins_inputs := $(STAMP_DIR)/pnr_macros.sha $(PNR_SCRIPTS)/pins.tcl
 pnr_pdn_inputs := $(STAMP_DIR)/pnr_pins.sha $(PNR_SCRIPTS)/pdn.tcl
 pnr_scan_inputs := $(STAMP_DIR)/pnr_pdn.sha $(PNR_SCRIPTS)/scan_replace.tcl
 pnr_place_inputs := $(STAMP_DIR)/pnr_scan.sha $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/regions.tcl $(PNR_SDC)
+pnr_cts_inputs := $(STAMP_DIR)/pnr_place.sha $(PNR_SCRIPTS)/cts.tcl scripts/clock_report.tcl $(PNR_LATE_SETTINGS)
+pnr_grt_inputs := $(STAMP_DIR)/pnr_cts.sha $(PNR_SCRIPTS)/grt.tcl
+pnr_route_inputs := $(STAMP_DIR)/pnr_grt.sha $(PNR_SCRIPTS)/route.tcl
+pnr_final_inputs := $(STAMP_DIR)/pnr_route.sha $(PNR_SCRIPTS)/final.tcl
+pnr_gds_inputs := $(STAMP_DIR)/pnr_final.sha
+pnr_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
 
 $(STAMP_DIR)/pnr_floorplan.sha: $(PNR_NETLIST)
 $(STAMP_DIR)/pnr_macros.sha: $(STAMP_DIR)/pnr_floorplan.sha
@@ -51,6 +65,11 @@ $(STAMP_DIR)/pnr_pins.sha: $(STAMP_DIR)/pnr_macros.sha
 $(STAMP_DIR)/pnr_pdn.sha: $(STAMP_DIR)/pnr_pins.sha
 $(STAMP_DIR)/pnr_scan.sha: $(STAMP_DIR)/pnr_pdn.sha
 $(STAMP_DIR)/pnr_place.sha: $(STAMP_DIR)/pnr_scan.sha
+$(STAMP_DIR)/pnr_cts.sha: $(STAMP_DIR)/pnr_place.sha
+$(STAMP_DIR)/pnr_grt.sha: $(STAMP_DIR)/pnr_cts.sha
+$(STAMP_DIR)/pnr_route.sha: $(STAMP_DIR)/pnr_grt.sha
+$(STAMP_DIR)/pnr_final.sha: $(STAMP_DIR)/pnr_route.sha
+$(STAMP_DIR)/pnr_gds.sha: $(STAMP_DIR)/pnr_final.sha
 
 # Stages
 $(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/pnr_floorplan.sha
@@ -70,6 +89,53 @@ $(PNR_DIR)/3_scan.odb: $(STAMP_DIR)/pnr_scan.sha | $(PNR_DIR)/3_pdn.odb
 
 $(PNR_DIR)/4_place.odb: $(STAMP_DIR)/pnr_place.sha | $(PNR_DIR)/3_scan.odb
 	$(call pnr_stage,place,4_place)
+
+$(PNR_DIR)/5_cts.odb: $(STAMP_DIR)/pnr_cts.sha | $(PNR_DIR)/4_place.odb
+	$(call pnr_stage,cts,5_cts)
+
+$(PNR_DIR)/5_grt.odb: $(STAMP_DIR)/pnr_grt.sha | $(PNR_DIR)/5_cts.odb
+	$(call pnr_stage,grt,5_grt)
+
+$(PNR_DIR)/6_route.odb: $(STAMP_DIR)/pnr_route.sha | $(PNR_DIR)/5_grt.odb
+	$(call pnr_stage,route,6_route)
+
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/pnr_final.sha | $(PNR_DIR)/6_route.odb
+	$(call pnr_stage,final,6_final)
+
+# Stream the GDS with the platform's layer map
+# The generated technology file names the LEFs relative to the DEF's folder, so the DEF and
+# the technology file stay together. The SRAM models have no layout and stay empty cells.
+GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr_gds.sha | $(PNR_DIR)/6_final.odb
+	@echo "pnr: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(PNR_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR) > $(PNR_DIR)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crm -rd in_def=$(PNR_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(PNR_DIR)/logs/6_gds.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
+	@ls -l $@
+
+# Draw the routed layout and the congestion map of the global route
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb $(PNR_SCRIPTS)/picture.tcl
+	@PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(PNR_SCRIPTS)/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/picture_final.log; exit 1; }
+	@grep '^picture: ' $(PNR_DIR)/logs/picture_final.log
+
+$(PNR_DIR)/reports/5_grt_congestion.csv: $(PNR_DIR)/5_grt.odb $(PNR_SCRIPTS)/congestion.tcl
+	@QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) -gui -exit -no_splash -threads $(PNR_THREADS) $(PNR_SCRIPTS)/congestion.tcl \
+	  > $(PNR_DIR)/logs/congestion.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(PNR_DIR)/logs/congestion.log
+
+$(PNR_DIR)/5_grt_congestion.png: $(PNR_DIR)/reports/5_grt_congestion.csv $(PNR_DIR)/5_grt.odb $(PNR_SCRIPTS)/picture.tcl
+	@PICTURE_DB=$(PNR_DIR)/5_grt.odb PICTURE_HEATMAP=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(PNR_SCRIPTS)/picture.tcl \
+	  > $(PNR_DIR)/logs/picture_congestion.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture_congestion.log; exit 1; }
+	@grep '^picture: ' $(PNR_DIR)/logs/picture_congestion.log
 
 $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb $(PNR_SCRIPTS)/picture.tcl
 	@PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(PNR_SCRIPTS)/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 || \

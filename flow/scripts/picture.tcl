@@ -49,34 +49,60 @@ foreach region [$block getRegions] {
   }
 }
 
-# Color cells by lane, darker inside the candidate units
-set lane_colors {{214 39 40} {44 160 44} {31 119 180}}
-set dark_colors {{130 20 20} {20 95 20} {15 65 110}}
-set candidate_lane {}
-for {set lane 0} {$lane < [llength $lane_colors]} {incr lane} {
-  foreach inst [region_cells $block $lane] {
-    dict set candidate_lane $inst $lane
+# Draw either the routing congestion map or the cells
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Color each grid cell by its usage, white at 0 and red at 100%
+  set heatmap [open $::env(PICTURE_HEATMAP)]
+  gets $heatmap header
+  set histogram {0 0 0 0 0}
+  while {[gets $heatmap line] >= 0} {
+    lassign [split $line ,] x0 y0 x1 y1 usage
+    set level [expr {min(1.0, $usage / 100.0)}]
+    set green [expr {int(255 * (1 - $level))}]
+    set blue [expr {int(255 * max(0, 1 - 2 * $level))}]
+    fill [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] [list 255 $green $blue]
+    set bin [expr {min(4, int($usage / 25.0))}]
+    lset histogram $bin [expr {[lindex $histogram $bin] + 1}]
   }
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    fill [box_of $inst] {120 120 150}
-    continue
+  close $heatmap
+  puts "picture: grid cells under 25% / 50% / 75% / 100% / over 100% of capacity: [join $histogram { / }]"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      fill [box_of $inst] {120 120 150}
+    }
   }
-  if {[$master getType] eq "CORE_WELLTAP"} {
-    continue
+} else {
+  # Color cells by lane, darker inside the candidate units
+  set lane_colors {{214 39 40} {44 160 44} {31 119 180}}
+  set dark_colors {{130 20 20} {20 95 20} {15 65 110}}
+  set candidate_lane {}
+  for {set lane 0} {$lane < [llength $lane_colors]} {incr lane} {
+    foreach inst [region_cells $block $lane] {
+      dict set candidate_lane $inst $lane
+    }
   }
-  set name [$inst getName]
-  set color {255 140 0}
-  if {[dict exists $candidate_lane $inst]} {
-    set color [lindex $dark_colors [dict get $candidate_lane $inst]]
-  } elseif {[regexp $lane_pattern $name -> lane] && $lane < [llength $lane_colors]} {
-    set color [lindex $lane_colors $lane]
-  } elseif {[string match *ring* $name]} {
-    set color {148 103 189}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      fill [box_of $inst] {120 120 150}
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set name [$inst getName]
+    set color {255 140 0}
+    if {[dict exists $candidate_lane $inst]} {
+      set color [lindex $dark_colors [dict get $candidate_lane $inst]]
+    } elseif {[regexp $lane_pattern $name -> lane] && $lane < [llength $lane_colors]} {
+      set color [lindex $lane_colors $lane]
+    } elseif {[string match *ring* $name]} {
+      set color {148 103 189}
+    }
+    fill [box_of $inst] $color
   }
-  fill [box_of $inst] $color
 }
 
 # Mark the pins

@@ -1,0 +1,248 @@
+# Clock trees and timing repair
+
+set script_dir [file dirname [info script]]
+source $script_dir/settings.tcl
+source $script_dir/settings_route.tcl
+source $script_dir/load.tcl
+source $script_dir/corners.tcl
+
+read_db $::env(PNR_DIR)/4_place.odb
+read_sdc $::env(PNR_SDC)
+set block [ord::get_db_block]
+
+# Keep repair off the cells that synthesis may not use
+set_dont_use $dont_use_cells
+
+# Estimate wires with the platform values, clock wires on M5
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the macros a tree of their own, clocked well before the lane
+# registers, and hold repair would then pay for the difference at every SRAM input.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    puts "cts: ERROR [$inst getName] has no clock net"
+    exit 1
+  }
+  lappend detached $clock_pin [$net getName]
+  $clock_pin disconnect
+}
+puts "cts: [expr {[llength $detached] / 2}] SRAM clock pins detached"
+
+# Build the trees
+set start [clock seconds]
+set instances_before [llength [$block getInsts]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+puts "cts: trees built after [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $instances_before}] clock buffers"
+
+# Propagate the clocks through the new tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# List the sink pins below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# List the nets of a clock tree below a net
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Give the latest rising clock arrival at a pin at the slow corner
+proc slow_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow } [$path tag]]} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    puts "cts: ERROR no slow clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  return $arrival
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [slow_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Delay the ungated registers to the lane trees
+# The ungated registers hang on the root tree while the lane registers sit about five levels
+# below their clock gates, so the lane trees arrive later. Buffers at the head of the ungated
+# tree bring its mean arrival to the lanes' mean, to keep hold buffers off the paths between them.
+set lane_sinks {}
+foreach {clock_pin net_name} $detached {
+  if {![dict exists $lane_sinks $net_name]} {
+    dict set lane_sinks $net_name [tree_sinks [$block findNet $net_name]]
+  }
+}
+set lane_mean [mean_arrival [concat {*}[dict values $lane_sinks]]]
+set ungated_net [$block findNet $ungated_clock_net]
+if {$ungated_net eq "NULL"} {
+  puts "cts: ERROR no net $ungated_clock_net for the ungated registers"
+  exit 1
+}
+set ungated_sinks [tree_sinks $ungated_net]
+set ungated_mean [mean_arrival $ungated_sinks]
+puts [format "cts: mean arrival %.1f ps in the lanes, %.1f ps at %d ungated registers" \
+  [expr {$lane_mean * 1e12}] [expr {$ungated_mean * 1e12}] [llength $ungated_sinks]]
+set delay_master [[ord::get_db] findMaster $balance_buffer]
+set stage 0
+while {$lane_mean - $ungated_mean > $balance_tolerance && $stage < $balance_stage_limit} {
+  set loads [lmap iterm [$ungated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set delayed [odb::dbNet_create $block ${ungated_clock_net}_delay$stage]
+  $delayed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  set buffer [odb::dbInst_create $block $delay_master ${ungated_clock_net}_delay$stage]
+  [$buffer findITerm A] connect $ungated_net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[[$ungated_net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set ungated_mean [mean_arrival $ungated_sinks]
+  incr stage
+  set ungated_net $delayed
+}
+puts [format "cts: %d delay buffers put the ungated registers at %.1f ps" $stage [expr {$ungated_mean * 1e12}]]
+
+# Clock each SRAM from a buffer of its own on the top net of its lane tree
+# Joined to the nearest leaf, a macro at the edge of the lane was clocked up to 180 ps after
+# the lane registers, and hold repair ran out of buffers on the write data and address pins.
+# A buffer at the macro's clock pin, driven from the net below the lane tree's root buffer,
+# arrives a few tens of picoseconds ahead of the lane registers instead. Write data and
+# addresses then meet the SRAM hold time with few buffers, and the read data gains setup.
+set branch_master [[ord::get_db] findMaster $sram_clock_buffer]
+
+# Find the net below the lane tree's root buffer
+proc branch_source {gate_net} {
+  foreach iterm [$gate_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return $gate_net
+}
+
+set lane_means {}
+dict for {net_name sinks} $lane_sinks {
+  dict set lane_means $net_name [mean_arrival $sinks]
+}
+foreach {clock_pin net_name} $detached {
+  set name [string map {\\ "" [ _ ] _ . _} [[$clock_pin getInst] getName]]_clock
+  set source [branch_source [$block findNet $net_name]]
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  $clock_pin connect $output
+  lassign [$clock_pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+foreach {clock_pin net_name} $detached {
+  puts [format "cts: %s clocked at %.1f ps, the lane registers at %.1f ps on average" \
+    [[$clock_pin getInst] getName] [expr {[slow_arrival $clock_pin] * 1e12}] [expr {[dict get $lane_means $net_name] * 1e12}]]
+}
+
+# Read the constraints again now that the tree is complete
+# The port budgets then count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Legalize the added buffers
+# repair_clock_nets stops here with EST-0104 once the tree has been edited, so the long
+# clock wires were repaired by the tree builder itself and the SRAM buffers sit at their pins.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+puts [format "cts: WNS %.1f ps, hold WNS %.1f ps before repair" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Repair setup, then hold at both corners with some margin for extraction
+set instances_before [llength [$block getInsts]]
+repair_timing -setup -skip_pin_swap -repair_tns 100
+puts "cts: setup repair added [expr {[llength [$block getInsts]] - $instances_before}] cells"
+set instances_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+puts "cts: hold repair added [expr {[llength [$block getInsts]] - $instances_before}] cells"
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $::env(PNR_DIR)/5_cts.odb
+puts "cts: wrote $::env(PNR_DIR)/5_cts.odb"
+
+# Report timing at both corners
+estimate_parasitics -placement
+file mkdir $::env(PNR_DIR)/reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/5_cts_drv.rpt
+puts [format "cts: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+source $script_dir/../../scripts/clock_report.tcl

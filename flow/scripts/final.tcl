@@ -1,0 +1,35 @@
+# Fill, final database and timing from extraction
+
+set script_dir [file dirname [info script]]
+source $script_dir/settings.tcl
+source $script_dir/settings_route.tcl
+source $script_dir/load.tcl
+source $script_dir/corners.tcl
+
+read_db $::env(PNR_DIR)/6_route.odb
+set block [ord::get_db_block]
+
+# Fill every gap in the rows
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+write_db $::env(PNR_DIR)/6_final.odb
+write_def $::env(PNR_DIR)/6_final.def
+write_verilog $::env(PNR_DIR)/6_final.v
+puts "final: wrote $::env(PNR_DIR)/6_final.odb, .def and .v"
+
+# Extract and report timing at both corners
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir $::env(PNR_DIR)/reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/6_final_drv.rpt
+puts [format "final: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps from extraction" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+source $script_dir/../../scripts/clock_report.tcl

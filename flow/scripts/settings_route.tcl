@@ -1,0 +1,26 @@
+# Settings from the clock tree on
+
+# Clock tree
+set macro_clock_pin clk
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set ungated_clock_net clk_regs
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_stage_limit 12
+set balance_tolerance 15e-12
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Timing repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set hold_margin 10
+set hold_buffer_percent 10
+
+# Global routing
+set routing_adjustment 0.25
+set congestion_iterations 50
+
+# Detailed routing
+set detailed_route_iterations 64
+
+# Filler
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
