@@ -118,47 +118,13 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Delay the ungated registers to the lane trees
-# The ungated registers hang on the root tree while the lane registers sit about five levels
-# below their clock gates, so the lane trees arrive later. Buffers at the head of the ungated
-# tree bring its mean arrival to the lanes' mean, to keep hold buffers off the paths between them.
+# Collect the registers below each lane clock gate
 set lane_sinks {}
 foreach {clock_pin net_name} $detached {
   if {![dict exists $lane_sinks $net_name]} {
     dict set lane_sinks $net_name [tree_sinks [$block findNet $net_name]]
   }
 }
-set lane_mean [mean_arrival [concat {*}[dict values $lane_sinks]]]
-set ungated_net [$block findNet $ungated_clock_net]
-if {$ungated_net eq "NULL"} {
-  puts "cts: ERROR no net $ungated_clock_net for the ungated registers"
-  exit 1
-}
-set ungated_sinks [tree_sinks $ungated_net]
-set ungated_mean [mean_arrival $ungated_sinks]
-puts [format "cts: mean arrival %.1f ps in the lanes, %.1f ps at %d ungated registers" \
-  [expr {$lane_mean * 1e12}] [expr {$ungated_mean * 1e12}] [llength $ungated_sinks]]
-set delay_master [[ord::get_db] findMaster $balance_buffer]
-set stage 0
-while {$lane_mean - $ungated_mean > $balance_tolerance && $stage < $balance_stage_limit} {
-  set loads [lmap iterm [$ungated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set delayed [odb::dbNet_create $block ${ungated_clock_net}_delay$stage]
-  $delayed setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  set buffer [odb::dbInst_create $block $delay_master ${ungated_clock_net}_delay$stage]
-  [$buffer findITerm A] connect $ungated_net
-  [$buffer findITerm Y] connect $delayed
-  $buffer setLocation {*}[[[$ungated_net getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set ungated_mean [mean_arrival $ungated_sinks]
-  incr stage
-  set ungated_net $delayed
-}
-puts [format "cts: %d delay buffers put the ungated registers at %.1f ps" $stage [expr {$ungated_mean * 1e12}]]
 
 # Clock each SRAM from a buffer of its own on the top net of its lane tree
 # Joined to the nearest leaf, a macro at the edge of the lane was clocked up to 180 ps after
@@ -205,6 +171,140 @@ foreach {clock_pin net_name} $detached {
   puts [format "cts: %s clocked at %.1f ps, the lane registers at %.1f ps on average" \
     [[$clock_pin getInst] getName] [expr {[slow_arrival $clock_pin] * 1e12}] [expr {[dict get $lane_means $net_name] * 1e12}]]
 }
+
+# Delay the ungated registers to the lane trees
+# The SRAM branches load the top net of each lane tree and delay its registers by about 50 ps.
+# Buffers at the head of the ungated tree bring its mean arrival back to the lanes' mean, to
+# keep hold buffers off the paths between them.
+set lane_mean [mean_arrival [concat {*}[dict values $lane_sinks]]]
+set ungated_net [$block findNet $ungated_clock_net]
+if {$ungated_net eq "NULL"} {
+  puts "cts: ERROR no net $ungated_clock_net for the ungated registers"
+  exit 1
+}
+set ungated_sinks [tree_sinks $ungated_net]
+set ungated_mean [mean_arrival $ungated_sinks]
+puts [format "cts: mean arrival %.1f ps in the lanes, %.1f ps at %d ungated registers" \
+  [expr {$lane_mean * 1e12}] [expr {$ungated_mean * 1e12}] [llength $ungated_sinks]]
+set delay_master [[ord::get_db] findMaster $balance_buffer]
+set stage 0
+while {$lane_mean - $ungated_mean > $balance_tolerance && $stage < $balance_stage_limit} {
+  set loads [lmap iterm [$ungated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set delayed [odb::dbNet_create $block ${ungated_clock_net}_delay$stage]
+  $delayed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  set buffer [odb::dbInst_create $block $delay_master ${ungated_clock_net}_delay$stage]
+  [$buffer findITerm A] connect $ungated_net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[[$ungated_net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set ungated_mean [mean_arrival $ungated_sinks]
+  incr stage
+  set ungated_net $delayed
+}
+puts [format "cts: %d delay buffers put the ungated registers at %.1f ps" $stage [expr {$ungated_mean * 1e12}]]
+
+# Move the port registers to leaves that arrive near the mean
+# Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival.
+# The input registers at the west edge and the output registers at the notch sit at the ends
+# of their trees, so each one further than the tolerance from the mean moves to the leaf of
+# its own tree whose registers arrive nearest the mean, within reach.
+set sink_root {}
+foreach iterm $ungated_sinks {
+  dict set sink_root $iterm [$block findNet $ungated_clock_net]
+}
+dict for {net_name sinks} $lane_sinks {
+  foreach iterm $sinks {
+    dict set sink_root $iterm [$block findNet $net_name]
+  }
+}
+set clock_mean [mean_arrival [dict keys $sink_root]]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_instances {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin instance] ne [sta::top_instance]} {
+    dict set port_instances [string map {\\ ""} [get_full_name [$pin instance]]] 1
+  }
+}
+
+# Give the mean arrival of the registers that a net drives directly
+proc leaf_mean {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} {
+    return ""
+  }
+  return [mean_arrival $sinks]
+}
+
+set leaves {}
+set moved 0
+set far 0
+dict for {iterm root} $sink_root {
+  set inst [$iterm getInst]
+  if {![dict exists $port_instances [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  set offset [expr {[slow_arrival $iterm] - $clock_mean}]
+  if {abs($offset) <= $port_skew_tolerance} {
+    continue
+  }
+  incr far
+  if {![dict exists $leaves [$root getName]]} {
+    set found {}
+    foreach net [tree_nets $root] {
+      set mean [leaf_mean $net]
+      if {$mean ne ""} {
+        lappend found $net $mean
+      }
+    }
+    dict set leaves [$root getName] $found
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_cost [expr {abs($offset) * 1e12}]
+  foreach {net mean} [dict get $leaves [$root getName]] {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $port_reach} {
+      continue
+    }
+    set cost [expr {abs($mean - $clock_mean) * 1e12 + $port_distance_cost * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set offsets {}
+dict for {iterm root} $sink_root {
+  if {[dict exists $port_instances [string map {\\ ""} [[$iterm getInst] getName]]]} {
+    lappend offsets [expr {([slow_arrival $iterm] - $clock_mean) * 1e12}]
+  }
+}
+puts [format "cts: %d of %d port registers beyond %.0f ps of the mean %.1f ps moved; now from %+.1f to %+.1f ps" \
+  $moved $far [expr {$port_skew_tolerance * 1e12}] [expr {$clock_mean * 1e12}] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Read the constraints again now that the tree is complete
 # The port budgets then count from the mean arrival at the registers.

@@ -9,6 +9,9 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_stage_limit 12
 set balance_tolerance 15e-12
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set port_skew_tolerance 20e-12
+set port_reach 60
+set port_distance_cost 0.3
 
 # Timing repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
