@@ -121,6 +121,11 @@ $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr_gds.sha | $(PNR_DIR)/6_final.odb
 	@grep -E 'ERROR|WARNING' $(PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
 	@ls -l $@
 
+# Show the clock figures that the final stage measured from extraction
+.PHONY: clock-report
+clock-report: $(PNR_DIR)/6_final.odb
+	@grep '^clock_report: ' $(PNR_DIR)/logs/6_final.log || { echo "clock-report: no clock figures in $(PNR_DIR)/logs/6_final.log"; exit 1; }
+
 # Draw the routed layout and the congestion map of the global route
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb $(PNR_SCRIPTS)/picture.tcl
 	@PICTURE_DB=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash $(PNR_SCRIPTS)/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1 || \

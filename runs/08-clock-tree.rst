@@ -52,27 +52,53 @@ Setup WNS after repair                not reached              -0.2 ps
 The plan allowed about 4,200 hold buffers, two for each SRAM input, so the count is within
 the plan.
 
+Second fix: balance after the branches, and port registers
+------------------------------------------------------------
+
+The SRAM branches hang on the top net of each lane tree, and their wires delayed every
+lane register by about 60 ps (mean 416.3 ps before the branches, 479.6 ps after). The
+ungated registers stayed at 410.7 ps, so the input registers came out 55 to 67 ps ahead of
+the mean and every path from the ungated registers into a lane needed hold buffers. The
+stage now balances the ungated tree after the branches, which took two ``BUFx4`` at its
+head (465.6 ps). It then moves each port register that lies more than 20 ps from the mean
+to the leaf of its own tree, within 60 um, whose registers arrive nearest the mean. 31 of
+the 67 such registers moved.
+
+===================================== ======================== ==========================
+Figure (slow corner unless named)     Own buffer per SRAM      Balanced, ports moved
+===================================== ======================== ==========================
+Ungated registers, mean arrival       410.7 ps                 465.6 ps
+Lane registers, mean arrival          479.6 ps                 479.6 ps
+Hold WNS before repair                -105.0 ps                -62.6 ps
+Hold buffers                          3,732                    2,719
+Port registers of clk, from the mean  -67.0 to +54.9 ps        -24.8 to +33.8 ps
+Setup WNS after repair                -0.2 ps                  +0.5 ps
+Hold WNS after repair (both corners)  +6.6 ps                  +6.6 ps
+===================================== ======================== ==========================
+
+The figures of the second column come from the same stage run at 4 and at 8 threads,
+which gave identical logs.
+
 Clock figures
 -------------
 
 ``scripts/clock_report.tcl`` measured every register and SRAM clock pin after repair, with
-placement parasitics. Latency is the mean of the early and late arrival of the rising edge.
+placement parasitics and clock wires on M5. Latency is the mean of the early and late
+arrival of the rising edge. The final figures, from extracted parasitics, are in the run
+record of the routed layout.
 
-========== ====== ========== ===================== ================== =============================
-Clock      Corner Pins       Latency (ps)          SRAM pins (ps)     Port registers, from the mean
-========== ====== ========== ===================== ================== =============================
-``clk``    SS     7,404      327.4 to 535.0, 437.0 327.4 to 393.9     -67.0 to +54.9 ps (221)
-``clk``    FF     7,404      195.8 to 346.5, 265.1 195.8 to 248.1     -47.4 to +47.0 ps (221)
-``ring_clk`` SS   243        135.6 to 176.6, 148.9                    -12.4 to -0.9 ps (118)
-``ring_clk`` FF   243        74.5 to 106.4, 85.5                      -9.4 to +1.6 ps (118)
-========== ====== ========== ===================== ================== =============================
+============ ====== ========== ===================== ================== =============================
+Clock        Corner Pins       Latency (ps)          SRAM pins (ps)     Port registers, from the mean
+============ ====== ========== ===================== ================== =============================
+``clk``      SS     7,404      327.4 to 535.0, 445.9 327.4 to 393.9     -24.8 to +33.8 ps (221)
+``clk``      FF     7,404      195.8 to 346.5, 270.2 195.8 to 248.1     -23.1 to +33.9 ps (221)
+``ring_clk`` SS     243        135.6 to 176.6, 148.9                    -12.4 to -0.9 ps (118)
+``ring_clk`` FF     243        74.5 to 106.4, 85.5                      -9.4 to +1.6 ps (118)
+============ ====== ========== ===================== ================== =============================
 
-The port registers of ``clk`` (the input registers at the west edge and the output
-registers at the notch) spread over 122 ps at SS. Sign-off holds them within 5% of the
-period of the mean on ASAP7 (42 ps), so the clocks check is expected to fail on them until
-they get useful skew. The gating check at each lane clock gate starts at -306 ps, because the
-gate is clocked near the root and its enable comes from registers at the full latency, and
-setup repair closed it by sizing.
+The gating check at each lane clock gate starts at -360 ps, because the gate is clocked
+near the root and its enable comes from registers at the full latency. Setup repair closes
+it by sizing.
 
 ``repair_clock_nets`` stops with EST-0104 ("inconsistent parasitics state") once the tree
 has been edited, so the stage leaves it out. The tree builder repairs its own long wires.
