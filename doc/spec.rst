@@ -550,17 +550,30 @@ Command                                                Checks
                                                        unconnected supply
 ``make early``                                         ``signoff run signoff/crm.toml --early``, constraints and taps
                                                        on the placed database
-``make ci``                                            what CI runs: ``signoff run --only lock,design,bench``, the
-                                                       placement flow, the early sign-off and the floorplan check
+``make ci``                                            what CI runs: ``signoff run --only lock,design,bench,mutants,coverage``,
+                                                       the placement flow, the early sign-off and the floorplan check
+``make check-scan-shift``                              shifts a pattern through all eight chains of the final netlist
+                                                       in Icarus, with the chain lengths and inversions of the stitch
+``make check-four-state``                              Icarus run of the RTL from an all-X start, failing on any unknown
+                                                       control output after the resets
+``make check-bench-figures``                           latency and throughput of the bench's workload run against one
+                                                       line plus 24 cycles and 1,188 Mpixel/s
+``make check-vt``                                      SLVT share of the logic cells of the final layout, at most 25%
+``make check-utilization``                             utilization over the L, no cell in the notch, 52% for the
+                                                       synthesized logic and macros
+``make clock-report``                                  clock latency, skew at the port registers and hold buffers,
+                                                       measured over every register and SRAM clock pin
+``make views``                                         the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC
+                                                       per mode)
 ====================================================== ===========================================================
 
-A scan shift simulation through every chain, a short four-state simulation
-in Icarus in which no control output is unknown after reset, and a count of
-the Vt mix are planned and have no script yet. The design is signed off when
-``make signoff`` rebuilds both revisions from a clean checkout and
-``signoff run signoff/crm.toml`` and ``signoff run signoff/crm_eco.toml``
-both end in SIGNOFF PASS, with the project's scripts passing too. None of
-these has run yet, and no figure in this document is measured.
+Each own check has a ``-fault`` target (``make check-scan-shift-fault`` and so
+on) that runs it on a broken input and passes only when the check fails
+there. The SDC sets no slew limit on the clock paths, so the flow has no own
+clock slew check. The design is signed off when ``make signoff`` rebuilds both
+revisions from a clean checkout and ``signoff run signoff/crm.toml`` and
+``signoff run signoff/crm_eco.toml`` both end in SIGNOFF PASS, with the
+project's scripts passing too. The runs are recorded in ``runs/``.
 
 Restructuring of the recurrence
 -------------------------------

@@ -48,9 +48,9 @@ pnr-pictures: $(PNR_DIR)/6_final.png $(PNR_DIR)/5_grt_congestion.png
 pnr_floorplan_inputs := $(PNR_NETLIST) $(PNR_SCRIPTS)/floorplan.tcl $(PNR_SCRIPTS)/regions.tcl $(PNR_SETTINGS)
 pnr_floorplan_settings := $(PNR_DIR) $(PNR_THREADS) $(FLOW_HOME)
 pnr_macros_inputs := $(STAMP_DIR)/pnr_floorplan.sha $(PNR_SCRIPTS)/macros.tcl
-pnr_pins_inputs := $(STAMP_DIR)/pnr_macros.sha $(PNR_SCRIPTS)/pins.tcl
-pnr_pdn_inputs := $(STAMP_DIR)/pnr_pins.sha $(PNR_SCRIPTS)/pdn.tcl
-pnr_scan_inputs := $(STAMP_DIR)/pnr_pdn.sha $(PNR_SCRIPTS)/scan_replace.tcl
+pnr_pdn_inputs := $(STAMP_DIR)/pnr_macros.sha $(PNR_SCRIPTS)/pdn.tcl
+pnr_pins_inputs := $(STAMP_DIR)/pnr_pdn.sha $(PNR_SCRIPTS)/pins.tcl
+pnr_scan_inputs := $(STAMP_DIR)/pnr_pins.sha $(PNR_SCRIPTS)/scan_replace.tcl
 pnr_place_inputs := $(STAMP_DIR)/pnr_scan.sha $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/regions.tcl $(PNR_SDC)
 pnr_cts_inputs := $(STAMP_DIR)/pnr_place.sha $(PNR_SCRIPTS)/cts.tcl scripts/clock_report.tcl $(PNR_LATE_SETTINGS)
 pnr_grt_inputs := $(STAMP_DIR)/pnr_cts.sha $(PNR_SCRIPTS)/grt.tcl
@@ -61,9 +61,9 @@ pnr_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
 
 $(STAMP_DIR)/pnr_floorplan.sha: $(PNR_NETLIST)
 $(STAMP_DIR)/pnr_macros.sha: $(STAMP_DIR)/pnr_floorplan.sha
-$(STAMP_DIR)/pnr_pins.sha: $(STAMP_DIR)/pnr_macros.sha
-$(STAMP_DIR)/pnr_pdn.sha: $(STAMP_DIR)/pnr_pins.sha
-$(STAMP_DIR)/pnr_scan.sha: $(STAMP_DIR)/pnr_pdn.sha
+$(STAMP_DIR)/pnr_pdn.sha: $(STAMP_DIR)/pnr_macros.sha
+$(STAMP_DIR)/pnr_pins.sha: $(STAMP_DIR)/pnr_pdn.sha
+$(STAMP_DIR)/pnr_scan.sha: $(STAMP_DIR)/pnr_pins.sha
 $(STAMP_DIR)/pnr_place.sha: $(STAMP_DIR)/pnr_scan.sha
 $(STAMP_DIR)/pnr_cts.sha: $(STAMP_DIR)/pnr_place.sha
 $(STAMP_DIR)/pnr_grt.sha: $(STAMP_DIR)/pnr_cts.sha
@@ -78,13 +78,13 @@ $(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/pnr_floorplan.sha
 $(PNR_DIR)/3_macros.odb: $(STAMP_DIR)/pnr_macros.sha | $(PNR_DIR)/2_floorplan.odb
 	$(call pnr_stage,macros,3_macros)
 
-$(PNR_DIR)/3_pins.odb: $(STAMP_DIR)/pnr_pins.sha | $(PNR_DIR)/3_macros.odb
-	$(call pnr_stage,pins,3_pins)
-
-$(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pnr_pdn.sha | $(PNR_DIR)/3_pins.odb
+$(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pnr_pdn.sha | $(PNR_DIR)/3_macros.odb
 	$(call pnr_stage,pdn,3_pdn)
 
-$(PNR_DIR)/3_scan.odb: $(STAMP_DIR)/pnr_scan.sha | $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/3_pins.odb: $(STAMP_DIR)/pnr_pins.sha | $(PNR_DIR)/3_pdn.odb
+	$(call pnr_stage,pins,3_pins)
+
+$(PNR_DIR)/3_scan.odb: $(STAMP_DIR)/pnr_scan.sha | $(PNR_DIR)/3_pins.odb
 	$(call pnr_stage,scan_replace,3_scan)
 
 $(PNR_DIR)/4_place.odb: $(STAMP_DIR)/pnr_place.sha | $(PNR_DIR)/3_scan.odb

@@ -156,7 +156,7 @@ dict for {net_name sinks} $lane_sinks {
 foreach {clock_pin net_name} $detached {
   set name [string map {\\ "" [ _ ] _ . _} [[$clock_pin getInst] getName]]_clock
   set source [branch_source [$block findNet $net_name]]
-  set buffer [odb::dbInst_create $block $branch_master $name]
+  set buffer [odb::dbInst_create $block $branch_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $source
@@ -196,7 +196,7 @@ while {$lane_mean - $ungated_mean > $balance_tolerance && $stage < $balance_stag
     $iterm disconnect
     $iterm connect $delayed
   }
-  set buffer [odb::dbInst_create $block $delay_master ${ungated_clock_net}_delay$stage]
+  set buffer [odb::dbInst_create $block $delay_master ${ungated_clock_net}_delay${stage}_buffer]
   [$buffer findITerm A] connect $ungated_net
   [$buffer findITerm Y] connect $delayed
   $buffer setLocation {*}[[[$ungated_net getFirstOutput] getInst] getLocation]
@@ -305,6 +305,62 @@ dict for {iterm root} $sink_root {
 puts [format "cts: %d of %d port registers beyond %.0f ps of the mean %.1f ps moved; now from %+.1f to %+.1f ps" \
   $moved $far [expr {$port_skew_tolerance * 1e12}] [expr {$clock_mean * 1e12}] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Give far sinks of a leaf a buffer of their own
+# The tree builder left a few leaves whose sinks spread over 100 um, and their clock pins
+# came out at 160 ps of slew at the typical corner, where sign-off allows 60 ps. The sinks
+# of a leaf that lie further than the reach from its driver move behind one buffer placed
+# at their centre, so the long wire ends on a buffer input instead of on the clock pins.
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set split 0
+foreach root_name [concat [dict keys $lane_sinks] [list $ungated_clock_net $ring_clock]] {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    continue
+  }
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron]) > $leaf_reach} {
+        lappend far $iterm $x $y
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach {iterm x y} $far {
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [expr {[llength $far] / 3}]
+    set name [string map {\\ "" [ _ ] _ . _} [$net getName]]_far
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach {iterm x y} $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "cts: $split leaves gave their far sinks a buffer"
 
 # Read the constraints again now that the tree is complete
 # The port budgets then count from the mean arrival at the registers.

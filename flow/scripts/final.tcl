@@ -20,11 +20,18 @@ write_def $::env(PNR_DIR)/6_final.def
 write_verilog $::env(PNR_DIR)/6_final.v
 puts "final: wrote $::env(PNR_DIR)/6_final.odb, .def and .v"
 
-# Extract and report timing at both corners
+# Extract, and read the parasitics into each corner
+# The constraints are read after the parasitics, so that the port budgets count from the
+# mean arrival of the extracted tree.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/6_final.spef
+read_spef -corner slow $::env(PNR_DIR)/6_final.spef
+read_spef -corner fast $::env(PNR_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Report timing at both corners
 file mkdir $::env(PNR_DIR)/reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_hold.rpt

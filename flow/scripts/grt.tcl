@@ -30,8 +30,10 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
 }
 puts "grt: routed after [expr {[clock seconds] - $start}] s"
 
-# Repair slew and capacitance on the routed estimate
+# Repair slew and capacitance on the routed estimate, with margins
 # Case analysis is lifted meanwhile, as in placement, so that scan_en's net is buffered too.
+# Without margins, 730 scan enable pins came out over the slew limit after extraction (up to
+# 455 ps against 320 ps).
 estimate_parasitics -global_routing
 set held {}
 foreach port [all_inputs] {
@@ -41,23 +43,27 @@ foreach port [all_inputs] {
     unset_case_analysis $port
   }
 }
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 foreach {port value} $held {
   set_case_analysis $value $port
 }
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/5_grt_congestion_repair.rpt
+
+# Route again after each repair
+# The incremental router stopped with GRT-0116 after the repair of one run, so every
+# reroute here is a full one, which takes under a minute.
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $::env(PNR_DIR)/reports/5_grt_congestion_repair.rpt
 
 # Repair setup and hold on the routed estimate
 estimate_parasitics -global_routing
 puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/5_grt_congestion_final.rpt
+global_route -congestion_iterations $congestion_iterations -verbose \
+  -congestion_report_file $::env(PNR_DIR)/reports/5_grt_congestion_final.rpt
 check_placement -verbose
 
 # Report timing at both corners
@@ -68,11 +74,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PN
 puts [format "grt: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-
-# Dump the congestion map for the routing picture
-if {[catch {gui::dump_heatmap Routing $::env(PNR_DIR)/reports/5_grt_congestion.csv} message]} {
-  puts "grt: no congestion map: $message"
-}
 
 write_db $::env(PNR_DIR)/5_grt.odb
 write_guides $::env(PNR_DIR)/5_grt.guide

@@ -4,7 +4,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/settings.tcl
 source $script_dir/load.tcl
 
-read_db $::env(PNR_DIR)/3_macros.odb
+read_db $::env(PNR_DIR)/3_pdn.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -82,6 +82,39 @@ set south_pins [concat [bus scan_in] [bus scan_en] [bus scan_mode] [bus ring_clk
   [bus ring_in_valid] [bus ring_in_ready] [bus ring_in_data] \
   [bus ring_out_data] [bus ring_out_valid] [bus ring_out_ready] [bus scan_out]]
 
+# Collect the supply shapes of each layer
+# Pins are placed after the power grid, so that none lands on a strap. An M5 pin at the
+# notch's south edge reaches into the core and shorted to a VDD strap there.
+set supply_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend supply_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Tell whether a pin box comes within the layer's spacing of a supply shape
+proc on_supply {layer x0 y0 x1 y1} {
+  global supply_shapes
+  if {![dict exists $supply_shapes [$layer getName]]} {
+    return 0
+  }
+  set space [$layer getSpacing]
+  foreach shape [dict get $supply_shapes [$layer getName]] {
+    lassign $shape left bottom right top
+    if {$x0 < $right + $space && $x1 > $left - $space && $y0 < $top + $space && $y1 > $bottom - $space} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Spread pins evenly on the layer's tracks between two points of an edge
 proc spread {pins layer_name low high fixed side} {
   global block tech dbu length
@@ -102,18 +135,32 @@ proc spread {pins layer_name low high fixed side} {
   set start [expr {$low + ($high - $low - ($count - 1) * $pitch) / 2}]
   set start [expr {($start - $origin) / $step * $step + $origin}]
   set offset [expr {$side * $length / 2}]
+  set moved 0
   foreach pin $pins {
+    set track $start
+    while 1 {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set box [list [expr {$fixed + $offset - $length / 2}] [expr {$track - $width / 2}] [expr {$fixed + $offset + $length / 2}] [expr {$track + $width / 2}]]
+      } else {
+        set box [list [expr {$track - $width / 2}] [expr {$fixed + $offset - $length / 2}] [expr {$track + $width / 2}] [expr {$fixed + $offset + $length / 2}]]
+      }
+      if {![on_supply $layer {*}$box]} {
+        break
+      }
+      incr track $step
+      incr moved
+    }
     if {[$layer getDirection] eq "HORIZONTAL"} {
-      set location [list [expr {($fixed + $offset) / double($dbu)}] [expr {$start / double($dbu)}]]
+      set location [list [expr {($fixed + $offset) / double($dbu)}] [expr {$track / double($dbu)}]]
       set size [list [expr {$length / double($dbu)}] [expr {$width / double($dbu)}]]
     } else {
-      set location [list [expr {$start / double($dbu)}] [expr {($fixed + $offset) / double($dbu)}]]
+      set location [list [expr {$track / double($dbu)}] [expr {($fixed + $offset) / double($dbu)}]]
       set size [list [expr {$width / double($dbu)}] [expr {$length / double($dbu)}]]
     }
     place_pin -pin_name $pin -layer $layer_name -location $location -pin_size $size -placed_status
     incr start $pitch
   }
-  puts [format "pins: %3d on %s every %.3f um" $count $layer_name [expr {$pitch / double($dbu)}]]
+  puts [format "pins: %3d on %s every %.3f um, %d tracks stepped off supply shapes" $count $layer_name [expr {$pitch / double($dbu)}] $moved]
 }
 
 # Place the four groups

@@ -81,6 +81,13 @@ puts "place: wrote $::env(PNR_DIR)/4_gpl.odb"
 
 source $script_dir/scan_stitch.tcl
 
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic behind it. The tool
+# leaves out clocks and the inputs held by case analysis (scan_en, scan_mode). It runs after
+# stitching, so that the scan ports get theirs too.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # Stop on endpoints that no constraint reaches, now that every scan input is connected
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints

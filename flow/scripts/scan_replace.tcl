@@ -4,7 +4,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/settings.tcl
 source $script_dir/load.tcl
 
-read_db $::env(PNR_DIR)/3_pdn.odb
+read_db $::env(PNR_DIR)/3_pins.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -48,6 +48,7 @@ set clock_wire_layer M5
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Scan
 set core_clock clk

@@ -9,13 +9,17 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_stage_limit 12
 set balance_tolerance 15e-12
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set leaf_buffer BUFx4_ASAP7_75t_L
+set leaf_reach 40
 set port_skew_tolerance 20e-12
 set port_reach 60
 set port_distance_cost 0.3
 
 # Timing repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set hold_margin 10
+set hold_margin 15
+set slew_margin 20
+set cap_margin 20
 set hold_buffer_percent 10
 
 # Global routing
@@ -25,5 +29,5 @@ set congestion_iterations 50
 # Detailed routing
 set detailed_route_iterations 64
 
-# Filler
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler, one per Vt flavor because each row piece takes the implant of its cells
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
