@@ -11,8 +11,9 @@ are delivered, the base and the ECO revision, with the same outline, pins,
 clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
-SDC, all built by the project's Makefile. The block has not passed sign-off
-yet, and no view has been built.
+SDC, all built by the project's Makefile. The block has not passed sign-off,
+and the ECO revision has not been built yet. The open items are listed in
+``signoff/pending``.
 
 Clocks
 ------
@@ -122,3 +123,31 @@ What the formatter owner receives
   whenever ``code_out_valid`` is low, and a disabled lane puts 0 in its 24
   bits.
 - The 380 ps output budget above.
+
+Views
+-----
+
+``make views`` writes the base revision's views to ``build/views/``.
+
+=================== ===========================================================================
+File                Contents
+=================== ===========================================================================
+``crm.lef``         abstract of the L-shaped block, with the pins, the supply pins on M9 and the
+                    obstructions cut to the L, plus an ``OVERLAP`` polygon of the L
+``crm_SS.lib``      timing model at SS, 0.63 V, 100 C, mode ``func``
+``crm_TT.lib``      timing model at TT, mode ``func``
+``crm_FF.lib``      timing model at FF, mode ``func``
+``crm.v``           netlist without fill, taps and other cells that have no signal pin
+``crm.spef``        parasitics from the platform's extraction rules, one set for every corner
+``crm_func.sdc``    constraints of mode ``func`` as read on the routed layout
+``crm_shift.sdc``   constraints of mode ``shift``
+=================== ===========================================================================
+
+Each Liberty view is written in a session that holds only its own corner, so the fast view
+carries the fast clock-to-output times. The ports' driving cells are left out while the
+models are written, because the model would otherwise count the clock port's driver into
+every arc. The models cover mode ``func`` only. ``scan_en`` and ``scan_mode`` have no arcs.
+
+The platform's technology LEF defines no ``OVERLAP`` layer, so a reader with the stock file
+warns and drops the polygon. The obstructions alone still keep the notch free. If your
+technology LEF defines ``OVERLAP``, the polygon gives the exact L.

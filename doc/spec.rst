@@ -382,9 +382,22 @@ South, under the short leg    ``ring_*``, ``scan_*``                            
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7. The power grid has M1 rails, M5 and M6 straps, a
-macro grid that reaches the SRAMs' M4 pins, and M7 to M9 straps, with M8 and
-M9 for power alone. The block's supply pins are on M9.
+Signals route on M2 to M7, clocks on M4 to M7. The power grid has M1 rails,
+M5 and M6 straps, a macro grid that reaches the SRAMs' M4 pins, and M7 to M9
+straps, with M8 and M9 for power alone. The block's supply pins are on M9. The
+grid is built before the pins, and each pin steps off any supply shape of its
+layer, because an M5 pin at the notch's south edge reaches into the core.
+
+Global routing uses a capacity adjustment of 25% on every layer and stops on
+any overflow. Repair after global routing keeps a margin of 20% on slew and
+load, because the scan enable tree met the slew limit on the router's
+estimate and missed it after extraction. Detailed routing runs to 64 passes.
+There is no repair on the routed layout yet. A trial stage that repaired on
+the extracted parasitics and routed the changed nets again stopped in the
+detailed router (run 10's record). Filler cells of the three Vt flavors fill
+every gap, because each row piece takes the implant of its cells. The GDS is
+streamed by KLayout with the platform's technology file, and the SRAMs stay
+empty cells because the platform has no layout for them.
 
 Clock tree
 ~~~~~~~~~~

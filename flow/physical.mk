@@ -1,4 +1,4 @@
-# Physical design through placement
+# Physical design stages
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/flow/results/crm/1_synth.v

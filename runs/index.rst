@@ -17,7 +17,12 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 5   synthesis, restructured set choice  4c9593b not timed  not timed n/a    n/a      n/a   6,475         Runs 5 and 6: restructured recurrence and cost product
 6   placement                           5d3692d +46.7      0.0       n/a    n/a      n/a   7,293         Runs 5 and 6: restructured recurrence and cost product
 7   CI flow from a clean clone          61905dc +17.3      0.0       n/a    n/a      n/a   7,296         Run 7: the CI flow from a clean clone
+8   clock tree, own SRAM branches       e0521be +0.5       0.0       +6.6   n/a      n/a   not measured  Run 8: the clock tree and the SRAM clock branches
+9   routed, filled, GDS; full sign-off  a6d5c8c -1.4       -1.4      -12.7  0        0     7,647.5       Run 9: the first routed layout and its sign-off run
+9b  Verilog checks on a renamed copy    a6d5c8c n/a        n/a       n/a    n/a      n/a   7,647.5       Run 9: the first routed layout and its sign-off run
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
-Hold, overflow and DRC count come with the clock tree and routing, which no
-run has reached yet.
+From run 8 on, clocks are propagated. Run 8's figures use placement parasitics with clock
+wires on M5, and from run 9 on the timing is sign-off's, from extracted parasitics at SS
+(hold at the worst corner). DRC is the router's violation count, and the area is sign-off's
+``cell_area_um2``.

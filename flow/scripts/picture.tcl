@@ -89,7 +89,7 @@ if {[info exists ::env(PICTURE_HEATMAP)]} {
       fill [box_of $inst] {120 120 150}
       continue
     }
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     set name [$inst getName]
