@@ -8,6 +8,7 @@ SCAN_FAULT_POSITION ?= 600
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_SOURCES := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
 CELL_MODELS := $(CHECKS_DIR)/asap7_cells.v
+SCAN_CELL_MODELS := $(CHECKS_DIR)/asap7_cells_scan.v
 CHECKS := check-scan-shift check-four-state check-bench-figures
 
 .PHONY: checks $(CHECKS) check-scan-shift-fault check-four-state-fault check-bench-figures-fault
@@ -25,21 +26,30 @@ $(CELL_MODELS): $(CELL_MODEL_SOURCES) flow/checks.mk
 	  done; } > $@
 	@echo "checks: cell models from $(words $(CELL_MODEL_SOURCES)) platform files in $@"
 
+# Cell models with a flop delay for the scan shift
+# With no delay at all, a flop whose clock passes fewer buffers than its neighbour's changes
+# its output in an earlier delta cycle, and the neighbour takes the new value. That happened
+# where a chain runs from the ungated tree into a lane tree. A clock-to-output delay of 1 ns on
+# every flop primitive, a tenth of the 10 ns shift period, removes the race.
+$(SCAN_CELL_MODELS): $(CELL_MODELS)
+	@sed -E 's/^([[:space:]]*altos_dff(_r|_s)?) \(/\1 #1 (/' $< > $@
+	@echo "checks: scan cell models with a 1 ns flop delay in $@"
+
 # Scan shift through every chain of the final netlist
 # The final stage writes its netlist beside the database, so the netlist has no rule of its own.
 build/pnr/6_final.v: build/pnr/6_final.odb
 
-check-scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
-	@scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) $(CHECKS_DIR)/scan_shift
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_CELL_MODELS)
+	@scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_CELL_MODELS) $(CHECKS_DIR)/scan_shift
 
 # Show that the scan check fails on a chain that skips one flop
-check-scan-shift-fault: $(SCAN_NETLIST) $(CELL_MODELS)
+check-scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_shift_fault
 	@echo "fault: chain $(SCAN_FAULT_CHAIN) skips the flop before position $(SCAN_FAULT_POSITION)"
 	@tclsh tests/cases/scan_link_skip.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_POSITION) \
 	  $(CHECKS_DIR)/scan_shift_fault/scan_link_skip.v
 	@log=$(CHECKS_DIR)/scan_shift_fault/check.log; status=0; \
-	  scripts/scan_shift.sh $(CHECKS_DIR)/scan_shift_fault/scan_link_skip.v $(SCAN_CHAINS) $(CELL_MODELS) \
+	  scripts/scan_shift.sh $(CHECKS_DIR)/scan_shift_fault/scan_link_skip.v $(SCAN_CHAINS) $(SCAN_CELL_MODELS) \
 	    $(CHECKS_DIR)/scan_shift_fault > $$log 2>&1 || status=$$?; \
 	  grep -E '^(crm_scan_tb|scan_shift): ' $$log || true; \
 	  if [ $$status -eq 0 ]; then echo "fault: the check passed the broken chain"; exit 1; fi; \

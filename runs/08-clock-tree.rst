@@ -38,16 +38,16 @@ the macro is clocked a few tens of picoseconds ahead of its lane registers. Writ
 addresses meet the SRAM hold time with fewer buffers, and the read data gains the same
 amount of setup.
 
-===================================== ======================== ==========================
-Figure (slow corner unless named)     Leaf join                Own buffer per SRAM
-===================================== ======================== ==========================
-SRAM clock, against the lane mean     +30 to +180 ps           -76 to +3 ps
-Hold endpoints before repair          3,554                    2,292
-Hold WNS before repair                -113.8 ps                -105.0 ps
-Hold buffers                          5,918, stopped (RSZ-0060) 3,732
-Hold WNS after repair (both corners)  -48.8 ps                 +6.6 ps
-Setup WNS after repair                not reached              -0.2 ps
-===================================== ======================== ==========================
+===================================== ========================== ==========================
+Figure (slow corner unless named)     Leaf join                  Own buffer per SRAM
+===================================== ========================== ==========================
+SRAM clock, against the lane mean     +30 to +180 ps             -76 to +3 ps
+Hold endpoints before repair          3,554                      2,292
+Hold WNS before repair                -113.8 ps                  -105.0 ps
+Hold buffers                          5,918, stopped (RSZ-0060)  3,732
+Hold WNS after repair (both corners)  -48.8 ps                   +6.6 ps
+Setup WNS after repair                not reached                -0.2 ps
+===================================== ========================== ==========================
 
 The plan allowed about 4,200 hold buffers, two for each SRAM input, so the count is within
 the plan.

@@ -3,10 +3,11 @@ Run 9: the first routed layout and its sign-off run
 
 Run 9 took the placed design through the clock tree of run 8's first fix (an own buffer per
 SRAM, no balancing after it, no port register moves), global routing, detailed routing, fill
-and GDS, at commit a6d5c8c with ``route.tcl`` and ``final.tcl`` as committed in 93ef71d's
-parent (the router's deprecated layer options and the filler list of one Vt were mended
-by hand between stages). ``signoff run signoff/crm.toml`` then ran in full on it, with
-``--out build/signoff_run9``, so that every class of violation is known.
+and GDS, with the scripts of commit a6d5c8c. Two faults of those scripts were mended by hand
+between stages, as committed later: the router's deprecated layer options were dropped, and
+the filler list was given all three Vt flavors. ``signoff run signoff/crm.toml`` then ran in
+full on the result, with ``--out build/signoff_run9``, so that every class of violation is
+known.
 
 Routing
 -------
@@ -31,36 +32,41 @@ Filler went into every gap (625,992 filler cells of the three Vt flavors).
 Sign-off
 --------
 
-========== ======= =======================================================================================
-Check      Verdict What it found
-========== ======= =======================================================================================
-lock       PASS
-size       PASS
-bench      PASS    16 of 16
-coverage   PASS
-mutants    PASS
-placement  PASS
-macros     PASS
-grid       PASS
-corners    PASS
-sdc        PASS
-constrained PASS
-exceptions PASS
-drc        PASS    120 of 600 windows; 63,051 markers in 16 rules that stock blocks break too
-goals      PASS    ``bench_peak_mpixels_per_s`` 1188.1
-slack      FAIL    setup -1.4 ps at SS (1 endpoint); hold -12.7 ps at SS, -6.0 ps at FF (3 to 9 endpoints),
-                   on ``scan_in`` and flop-to-SI paths
-clocks     FAIL    port skew 44.8 ps against 42.1 ps (21 of 221 port registers); clock pin slew 161.8 ps at
-                   TT against 60 ps (3 pins, behind a leaf that spans 116 um)
-electrical FAIL    730 scan enable pins over the 320 ps slew limit (worst 455 ps); 31 ports meet logic with
-                   no buffer
-routing    FAIL    1 short: VDD to ``code_out_data[16]`` on M5 at (228.396, 118.009)
-lvs        FAIL    the same short
-parasitics FAIL    the 18 SRAM clock nets have no or partial parasitics
-rtl, equiv, structure, crossings, gatesim (final), power, ir
-           ERROR   Yosys could not read the final netlist: each SRAM clock buffer had the name of its net
-record     ERROR   no row in ``runs/signoff.csv`` yet
-========== ======= =======================================================================================
+============ ======= =====================================================================================
+Check        Verdict What it found
+============ ======= =====================================================================================
+lock         PASS
+size         PASS
+bench        PASS    16 of 16
+coverage     PASS
+mutants      PASS
+placement    PASS
+macros       PASS
+grid         PASS
+corners      PASS
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+drc          PASS    120 of 600 windows; 63,051 markers in 16 rules that stock blocks break too
+goals        PASS    ``bench_peak_mpixels_per_s`` 1188.1
+slack        FAIL    setup -1.4 ps at SS (1 endpoint); hold -12.7 ps at SS, -6.0 ps at FF (3 to 9 endpoints),
+                     on ``scan_in`` and flop-to-SI paths
+clocks       FAIL    port skew 44.8 ps against 42.1 ps (21 of 221 port registers); clock pin slew 161.8 ps at
+                     TT against 60 ps (3 pins, behind a leaf that spans 116 um)
+electrical   FAIL    730 scan enable pins over the 320 ps slew limit (worst 455 ps); 31 ports meet logic with
+                     no buffer
+routing      FAIL    1 short: VDD to ``code_out_data[16]`` on M5 at (228.396, 118.009)
+lvs          FAIL    the same short
+parasitics   FAIL    the 18 SRAM clock nets have no or partial parasitics
+rtl          ERROR   Yosys could not read the final netlist: each SRAM clock buffer had the name of its net
+equiv        ERROR   the same
+structure    ERROR   the same
+crossings    ERROR   the same
+gatesim      ERROR   the same
+power        ERROR   the same
+ir           ERROR   the same
+record       ERROR   no row in ``runs/signoff.csv`` yet
+============ ======= =====================================================================================
 
 Causes and fixes
 ----------------
