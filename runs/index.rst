@@ -20,6 +20,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 8   clock tree, own SRAM branches       e0521be +0.5       0.0       +6.6   n/a      n/a   not measured  Run 8: the clock tree and the SRAM clock branches
 9   routed, filled, GDS; full sign-off  a6d5c8c -1.4       -1.4      -12.7  0        0     7,647.5       Run 9: the first routed layout and its sign-off run
 9b  Verilog checks on a renamed copy    a6d5c8c n/a        n/a       n/a    n/a      n/a   7,647.5       Run 9: the first routed layout and its sign-off run
+10  routed, filled, GDS; full sign-off  93ef71d -77.1      -461.5    -15.2  0        0     7,811.1       Run 10: the full pass with the fixes of run 9
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 From run 8 on, clocks are propagated. Run 8's figures use placement parasitics with clock
