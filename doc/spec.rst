@@ -492,9 +492,17 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 2% of the supply per rail. Sign-off computes the drop at the
-typical corner (0.7 V), so each of VDD and VSS may drop 14 mV from the
-block's M9 pins. The power is that of the workload run on the final netlist
-at 1,188 MHz, with extracted parasitics.
+typical corner (0.7 V), so each of VDD and VSS may drop 14 mV. The power is
+that of the workload run on the final netlist at 1,188 MHz, with extracted
+parasitics.
+
+The drop is measured from feed points that stand for the chip grid's bumps,
+not from every M9 strap. Each rail has a bump on every second M9 strap of its
+own, 43.2 um apart along the strap, and the two rails are staggered. A bump
+stands for a 16 um pad, so it feeds its strap at three points 6 um apart.
+``scripts/power_sources.tcl`` writes the list from the power grid's database
+into the sign-off configuration (88 points on VDD, 66 on VSS). Run 10
+measured 1.84% (12.86 mV) at 59.85 mW.
 
 Every SRAM counts 2.5 mW in a cycle in which its chip enable is asserted and
 0.3 mW in any other cycle. In the workload an active lane reads its level,
@@ -515,8 +523,8 @@ All SRAMs, as sign-off counts      18     2.5 mW         45.0 mW
 The sign-off configuration can add only one power figure for each macro
 type, to every instance of it, so every SRAM is given 2.5 mW there. That is
 11.5 mW above the rule, all of it in the line buffers, and keeps the check on
-the safe side. The SRAMs alone then draw 64 mA per rail at 0.7 V. The standard cells' power comes from the
-same workload and has not been measured yet.
+the safe side. The SRAMs alone then draw 64 mA per rail at 0.7 V. In run 10
+sign-off counted 53.35 mW in the SRAMs and 6.5 mW in the standard cells.
 
 Verification
 ------------

@@ -103,6 +103,10 @@ electrical  FAIL    44 pins over the slew limit, worst 484 ps; 6 ``scan_out`` po
                     buffer
 =========== ======= ==========================================================================
 
+A later run of ``signoff run --only slack,clocks,electrical`` on the same layout, with the
+new pending list, marked all three checks OPEN (``--out build/lead/pend_verify``). The full
+run has not been repeated with the list, so a full SIGNOFF OPEN has not been shown.
+
 Against run 9, the short, the clock pin slew, the scan enable slews, the parasitics and
 every Verilog check are cleared, and the port skew is down from 21 registers over to 2.
 Setup is worse (-77.1 ps against -1.4 ps): the 5,190 hold buffers of the 15 ps margin and
