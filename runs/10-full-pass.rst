@@ -104,7 +104,7 @@ electrical  FAIL    44 pins over the slew limit, worst 484 ps; 6 ``scan_out`` po
 =========== ======= ==========================================================================
 
 A later run of ``signoff run --only slack,clocks,electrical`` on the same layout, with the
-new pending list, marked all three checks OPEN (``--out build/lead/pend_verify``). The full
+new pending list, marked all three checks OPEN. The full
 run has not been repeated with the list, so a full SIGNOFF OPEN has not been shown.
 
 Against run 9, the short, the clock pin slew, the scan enable slews, the parasitics and
