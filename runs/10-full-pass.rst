@@ -115,9 +115,10 @@ the one decode net above are the difference.
 Causes of the misses
 --------------------
 
-- **Setup, -77.1 ps.** All 16 failing endpoints are the answer registers of lane 0's table
-  port, behind the read-region decode of the lane. The decode net drives 44 ``A3`` pins of
-  the answer multiplexer with 484 ps of slew after extraction, against 320 ps in Liberty,
+- **Setup, -77.1 ps.** The five worst of the 16 failing endpoints (-77.1 to -41.9 ps) are
+  answer registers of lane 0's table port, behind the read-region decode of the lane. The
+  report lists no more, and no endpoint of ``ring_clk`` fails. The decode net (``net3770``, a ``BUFx5`` with 45
+  loads) drives 44 ``A3`` pins of the answer multiplexer with 484 ps of slew after extraction, against 320 ps in Liberty,
   where the router's estimate had met the limit with its 20% margin. The same 44 pins are
   the electrical check's slew misses. A trial repair on the extracted parasitics brought the
   worst slack to +6.2 ps by buffering 13 nets, before its routing step crashed.
