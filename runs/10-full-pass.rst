@@ -143,8 +143,11 @@ with 1,571,514 violations and then crashed::
     Completing 100% with 1571514 violations.
     Error: checkConnectivity break, net pix_in_intensity[25]
 
-The same stage on run 9's layout, with a hold margin of 15 ps, had inserted 3,037 hold
-buffers for 3 failing endpoints, so its hold margin on extracted parasitics was set to 3 ps.
+A second try read the guides of the global routing stage before the incremental route and
+dropped the wires of every net whose connections had changed (still 237). Its first
+detailed routing pass was at 602,666 violations by 30% of the die, and it was stopped. The
+same stage on run 9's layout, with a hold margin of 15 ps, had inserted 3,037 hold buffers
+for 3 failing endpoints, so its hold margin on extracted parasitics was set to 3 ps.
 The stage is not in the flow. Repair on the routed layout, as an ECO-style stage that keeps
 the router's guides, is the next step for the last violations.
 
