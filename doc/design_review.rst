@@ -7,9 +7,10 @@ come from the review of the plan before design work. S1 to S3 come from a
 second review of the reset and ring handling. Test names are testbench runs
 (``+test=NAME``). Every testbench run named here passes on the RTL of commit
 4c9593b, and so does the proof of the recurrence. The floorplan check and the
-placed timing are recorded in ``runs/`` (run 6). The first clock tree, which
-covers R10, has not been built yet, and the crossings check of sign-off,
-which covers S1, runs only on a final netlist.
+placed timing are recorded in ``runs/`` (run 6). The clock tree, which covers
+R10, is recorded in run 8 (2,719 hold buffers in its trial, 5,707 in run 10's layout against
+the plan's 4,200), and the crossings check of sign-off, which covers S1, passed on run 10's
+final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ which covers S1, runs only on a final netlist.
      - serious
      - A row moving into the second buffer takes the smaller of its own length
        and the next row's length as its valid length, in 13 bits.
-     - edges, four-state Icarus run (planned)
+     - edges, four-state Icarus run (``make check-four-state``)
    * - R5
      - ``rst_n`` fell after the station raised a table request but before it
        saw the reset. The core never acknowledged, ``ring_in_ready`` stayed low
@@ -107,11 +108,12 @@ which covers S1, runs only on a final netlist.
        than the 9,000 allowed for all growth and more than hold repair's
        default cap.
      - serious
-     - SRAM clock pins join their lane's register tree after the tree is
-       built, clock wires are estimated on M5, and about 4,200 hold buffers
-       are budgeted as their own line.
-     - first clock tree and hold repair, with the buffer count recorded (not
-       yet run)
+     - SRAM clock pins come off before the tree is built and each SRAM gets
+       a buffer of its own on its lane tree's top net, clock wires are
+       estimated on M5, and about 4,200 hold buffers are budgeted as their
+       own line.
+     - runs 8 and 10: 2,719 hold buffers in the clock tree trial and 5,707 in
+       the routed layout, over the budget because of the 15 ps hold margin
    * - R11
      - ``ring_in_ready`` was a synchronously cleared flop, still high at the
        first edge of ring reset, so a frame could be taken there.

@@ -18,12 +18,20 @@ Database            Contents
 =================== ============================================================
 ``2_floorplan.odb`` Die, rows, notch blockage and obstructions, routing layers
 ``3_macros.odb``    SRAMs placed with halos, rows cut, candidate regions
-``3_pins.odb``      Ports placed, ``pin_order.txt`` written
 ``3_pdn.odb``       Taps, end caps and the power grid
+``3_pins.odb``      Ports placed off the supply shapes, ``pin_order.txt`` written
 ``3_scan.odb``      Every flop replaced by its scan twin
 ``4_gpl.odb``       Global placement
-``4_place.odb``     Scan chains stitched, design repaired and legalized
+``4_place.odb``     Scan chains stitched, ports buffered, design repaired and
+                    legalized
+``5_cts.odb``       Clock trees, SRAM clock buffers, setup and hold repair
+``5_grt.odb``       Global routing, repair on the routed estimate
+``6_route.odb``     Detailed routing
+``6_final.odb``     Filler in every gap, with ``6_final.def``, ``6_final.v`` and
+                    ``6_final.spef``, and ``6_final.gds`` streamed from the DEF
 =================== ============================================================
+
+The specification describes the clock tree and routing stages.
 
 Every size below is computed by the scripts from the netlist and the LEF
 views, and printed as the stage runs. The figures in this document are those
@@ -244,7 +252,8 @@ the chains are stitched, if any endpoint is unconstrained.
 The candidate regions guide the floorplan, not the placer. Global placement
 is timing and routability driven over the whole L, and keeps each lane's
 logic against its own macro pins. Scan stitching, ``repair_design``,
-legalization and ``repair_timing`` follow.
+legalization and ``repair_timing`` follow. Every port that switches gets a
+``BUFx2`` after stitching, so that the scan ports get one too.
 
 ``repair_design`` skips nets that case analysis holds constant, and
 ``scan_en`` reaches every scan flop. The stage lifts the case analysis of

@@ -27,7 +27,9 @@ Clock        Edge    ``func``          ``shift``    Notes
 
 The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
-insertion delay of each clock will be given in the Liberty view.
+insertion delay of each clock is in the Liberty views. In run 10 the mean
+arrival at the registers of ``clk`` was 372.7 ps at SS and 234.0 ps at FF,
+and that of ``ring_clk`` 135.0 ps and 80.1 ps.
 
 ============================== ============ ======================================================
 Ports                          Budget       Meaning for the neighbour
@@ -100,7 +102,9 @@ The specification's static IR-drop limit is 2% per rail, 14 mV at the typical
 corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
-0.3 mW while idle. Its power at the workload has not been measured yet.
+0.3 mW while idle. Sign-off measured 59.85 mW at the sustained workload in
+run 10, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
+from the bump points that the specification describes.
 
 Scan
 ----
