@@ -21,8 +21,9 @@ Clock tree                                    2 delay buffers on the ungated tre
                                               split, 5,190 hold buffers
 Global route, after repair                    0 overflow, 14.12% usage, WNS -65.6 ps
                                               on the router's estimate
-Detailed route                                0 violations after 5 passes, 39 minutes
-                                              on 8 threads, 429,049 um, 547,895 vias
+Detailed route                                0 violations after 7 passes (8,160, 1,182,
+                                              718, 22, 3, 3, 0), 39 minutes on 8
+                                              threads, 429,049 um, 547,895 vias
 Fill                                          620,545 filler cells
 Final, extracted (own report, SS and FF)      WNS -77.1 ps, TNS -461.5 ps,
                                               hold WNS -16.7 ps
