@@ -23,8 +23,8 @@ Global routing met the capacity after five extra iterations, with no overflow::
     M7              818854          5344            0.65%             0 /  0 /  0
     Total          5304033        757020           14.27%             0 /  0 /  0
 
-Detailed routing took 36 minutes on 8 threads and ended with no violation after its fourth
-pass (13,447, 1,296, 833, 25, 3, 3, 0). Wire length is 434,049 um, most of it on M3 (141,736 um),
+Detailed routing took 36 minutes on 8 threads and ended with no violation after seven passes
+(13,447, 1,296, 833, 25, 3, 3, 0). Wire length is 434,049 um, most of it on M3 (141,736 um),
 with 545,793 vias. The technology LEF has no antenna rules, so ``repair_antennas`` and
 ``check_antennas`` found nothing, and sign-off reports the antenna check as not applicable.
 Filler went into every gap (625,992 filler cells of the three Vt flavors).
