@@ -104,9 +104,10 @@ electrical  FAIL    44 pins over the slew limit, worst 484 ps; 6 ``scan_out`` po
                     buffer
 =========== ======= ==========================================================================
 
-A later run of ``signoff run --only slack,clocks,electrical`` on the same layout, with the
-new pending list, marked all three checks OPEN. The full
-run has not been repeated with the list, so a full SIGNOFF OPEN has not been shown.
+A repeat of the full ``signoff run signoff/crm.toml`` on the same layout, with the new
+pending list, ended in SIGNOFF OPEN: 26 checks passed (the record check now compares the
+figures with ``runs/signoff.csv``), and slack, clocks and electrical are open with the same
+figures.
 
 Against run 9, the short, the clock pin slew, the scan enable slews, the parasitics and
 every Verilog check are cleared, and the port skew is down from 21 registers over to 2.

@@ -24,8 +24,10 @@ it. It ended in SIGNOFF FAIL with 25 checks passed and three failed: slack
 (setup -77.1 ps at SS on one table-port read path, hold -15.2 ps on scan
 inputs), clocks (port register skew 45.7 ps against 42.1 ps) and electrical
 (44 pins over the slew limit on the same read path, six scan outputs without
-a buffer). Each stands in `signoff/pending` with its figure and cause. The
-project's own checks all passed on the same layout. The flow has no repair
+a buffer). Each stands in `signoff/pending` with its figure and cause, and a
+repeat of the full run on the same layout with that list ended in SIGNOFF
+OPEN, with 26 checks passed. The project's own checks all passed on the same
+layout. The flow has no repair
 on the routed layout yet, which is the next step for these misses, and the
 ECO revision has not been built.
 
