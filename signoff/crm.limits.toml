@@ -58,3 +58,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_peak_mpixels_per_s"
 min = 1188
+
+# Outline at RTL freeze: 52% utilization over the L of a 1.5:1 box (295.65 x 197.10 um)
+[[goal]]
+figure = "die_area_um2"
+min = 58272
+max = 58273
