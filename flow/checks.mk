@@ -2,7 +2,7 @@
 
 CHECKS_DIR := build/checks
 SCAN_NETLIST ?= build/pnr/6_final.v
-SCAN_CHAINS ?= build/pnr/scan_chains.txt
+SCAN_CHAINS ?= build/pnr/5_scan_chains.txt
 SCAN_FAULT_CHAIN ?= 2
 SCAN_FAULT_POSITION ?= 600
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

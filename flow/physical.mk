@@ -22,7 +22,7 @@ define pnr_stage
 	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_DIR)/logs/$(2).log; exit $$status; fi
 endef
 
-.PHONY: place pnr-floorplan pnr-macros pnr-pins pnr-pdn pnr-scan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-picture pnr-pictures check-floorplan check-floorplan-fault
+.PHONY: place pnr-floorplan pnr-macros pnr-pins pnr-pdn pnr-scan pnr-place pnr-cts pnr-grt pnr-route pnr-repair pnr-final pnr-gds pnr-picture pnr-pictures check-floorplan check-floorplan-fault
 
 # The placed database is also what the early sign-off run reads
 PLACED_ODB := $(PNR_DIR)/4_place.odb
@@ -37,6 +37,7 @@ pnr-place: $(PNR_DIR)/4_place.odb
 pnr-cts: $(PNR_DIR)/5_cts.odb
 pnr-grt: $(PNR_DIR)/5_grt.odb
 pnr-route: $(PNR_DIR)/6_route.odb
+pnr-repair: $(PNR_DIR)/6_repair.odb
 pnr-final: $(PNR_DIR)/6_final.odb
 pnr-gds: $(PNR_DIR)/6_final.gds
 pnr-picture: $(PNR_DIR)/4_place.png
@@ -55,7 +56,8 @@ pnr_place_inputs := $(STAMP_DIR)/pnr_scan.sha $(PNR_SCRIPTS)/place.tcl $(PNR_SCR
 pnr_cts_inputs := $(STAMP_DIR)/pnr_place.sha $(PNR_SCRIPTS)/cts.tcl scripts/clock_report.tcl $(PNR_LATE_SETTINGS)
 pnr_grt_inputs := $(STAMP_DIR)/pnr_cts.sha $(PNR_SCRIPTS)/grt.tcl
 pnr_route_inputs := $(STAMP_DIR)/pnr_grt.sha $(PNR_SCRIPTS)/route.tcl
-pnr_final_inputs := $(STAMP_DIR)/pnr_route.sha $(PNR_SCRIPTS)/final.tcl
+pnr_repair_inputs := $(STAMP_DIR)/pnr_route.sha $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/repair.tcl
+pnr_final_inputs := $(STAMP_DIR)/pnr_repair.sha $(PNR_SCRIPTS)/final.tcl scripts/loop_slack.tcl
 pnr_gds_inputs := $(STAMP_DIR)/pnr_final.sha
 pnr_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
 
@@ -68,7 +70,8 @@ $(STAMP_DIR)/pnr_place.sha: $(STAMP_DIR)/pnr_scan.sha
 $(STAMP_DIR)/pnr_cts.sha: $(STAMP_DIR)/pnr_place.sha
 $(STAMP_DIR)/pnr_grt.sha: $(STAMP_DIR)/pnr_cts.sha
 $(STAMP_DIR)/pnr_route.sha: $(STAMP_DIR)/pnr_grt.sha
-$(STAMP_DIR)/pnr_final.sha: $(STAMP_DIR)/pnr_route.sha
+$(STAMP_DIR)/pnr_repair.sha: $(STAMP_DIR)/pnr_route.sha
+$(STAMP_DIR)/pnr_final.sha: $(STAMP_DIR)/pnr_repair.sha
 $(STAMP_DIR)/pnr_gds.sha: $(STAMP_DIR)/pnr_final.sha
 
 # Stages
@@ -99,7 +102,11 @@ $(PNR_DIR)/5_grt.odb: $(STAMP_DIR)/pnr_grt.sha | $(PNR_DIR)/5_cts.odb
 $(PNR_DIR)/6_route.odb: $(STAMP_DIR)/pnr_route.sha | $(PNR_DIR)/5_grt.odb
 	$(call pnr_stage,route,6_route)
 
-$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/pnr_final.sha | $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/6_repair.odb: $(STAMP_DIR)/pnr_repair.sha | $(PNR_DIR)/6_route.odb
+	$(call pnr_stage,extract,6_extract)
+	$(call pnr_stage,repair,6_repair)
+
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/pnr_final.sha | $(PNR_DIR)/6_repair.odb
 	$(call pnr_stage,final,6_final)
 
 # Stream the GDS with the platform's layer map
@@ -120,6 +127,13 @@ $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr_gds.sha | $(PNR_DIR)/6_final.odb
 	  { rm -f $@; tail -n 20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 	@grep -E 'ERROR|WARNING' $(PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
 	@ls -l $@
+
+# Count the hold buffers of the final layout by path class
+.PHONY: hold-classes
+hold-classes: $(PNR_DIR)/6_final.odb
+	@HOLD_ODB=$< $(OPENROAD) -exit -no_splash -threads 1 scripts/hold_classes.tcl > $(PNR_DIR)/logs/hold_classes.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/logs/hold_classes.log; exit 1; }
+	@grep '^hold_classes: ' $(PNR_DIR)/logs/hold_classes.log
 
 # Show the clock figures that the final stage measured from extraction
 .PHONY: clock-report

@@ -10,6 +10,8 @@ set spec_signal_layers {M2 M7}
 set spec_power_layers {M8 M9}
 set spec_chain_count 8
 set spec_orients {R0 MX MY R180}
+set spec_eco_window 8.0
+set spec_eco_room 15.0
 
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pnr/4_place.odb"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "build/pnr/3_scan.odb"}]
@@ -363,6 +365,21 @@ result scan_replaced [expr {$plain_flops == 0 && $loose_enables == 0}] \
   "[dict size $scan_flops] scan flops, $plain_flops flops without scan, $loose_enables scan enables not on scan_en"
 
 # Find the next scan input or scan_out gate behind a net, through repair buffers
+# Name the output port that a net reaches directly or through a string of buffers
+proc port_behind_buffer {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return ""
+}
+
 proc chain_successor {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
@@ -378,7 +395,7 @@ proc chain_successor {net} {
         }
         if {[string match AND2* [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL" && [llength [$output getBTerms]] && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+          if {$output ne "NULL" && [string match scan_out* [port_behind_buffer $output]]} {
             return [list gate $inst]
           }
         }
@@ -441,7 +458,11 @@ for {set chain 0} {$chain < $spec_chain_count} {incr chain} {
     }
   }
   set out [$block findBTerm "scan_out\[$chain\]"]
-  if {$gate eq "" || $out eq "NULL" || [[$gate findITerm Y] getNet] ne [$out getNet] || ([source_port [[$gate findITerm A] getNet]] ne "scan_en" && [source_port [[$gate findITerm B] getNet]] ne "scan_en")} {
+  set out_net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+  while {$out_net ne "NULL" && [set port_driver [driver_of $out_net]] ne "" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+    set out_net [[[$port_driver getInst] findITerm A] getNet]
+  }
+  if {$gate eq "" || $out eq "NULL" || [[$gate findITerm Y] getNet] ne $out_net || ([source_port [[$gate findITerm A] getNet]] ne "scan_en" && [source_port [[$gate findITerm B] getNet]] ne "scan_en")} {
     lappend problems "scan_out\[$chain\] is not the chain end AND scan_en"
   }
   if {[llength $problems]} {
@@ -454,5 +475,69 @@ for {set chain 0} {$chain < $spec_chain_count} {incr chain} {
 set unchained [llength [lmap {name chain} $scan_flops {expr {$chain == 0 ? $name : [continue]}}]]
 result scan_chains [expr {$chain_errors == 0 && $unchained == 0 && $scan_chain_count == $spec_chain_count}] \
   "$spec_chain_count chains traced, $chain_errors with faults, $unchained scan flops in no chain"
+
+# Check the room for the ECO beside each lane's set-choice state
+proc overlap_area {a b} {
+  global dbu
+  set width [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set height [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  return [expr {$width > 0 && $height > 0 ? $width * double($height) / ($dbu * $dbu) : 0.0}]
+}
+# Free row area, without taps and filler, inside a window around the state flops' centre.
+set half [expr {round($spec_eco_window * $dbu)}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set state_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp $lane_pattern [$inst getName] -> found] && $found == $lane && [regexp {u_set_choice\.state\\?\[} [$inst getName]]} {
+      lappend state_flops $inst
+    }
+  }
+  if {![llength $state_flops]} {
+    result eco_room 0 "lane $lane has no set-choice state flops"
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $state_flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $state_flops]}]
+  set center_y [expr {$sum_y / [llength $state_flops]}]
+  set window [list [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [overlap_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $window]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set used [expr {$used + [overlap_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $window]}]
+  }
+  set free [expr {$row_area - $used}]
+  result eco_room [expr {$free >= $spec_eco_room}] \
+    [format "lane %d: %.1f um2 free of %.1f um2 of rows within %.0f um of the state flops, at least %.0f um2" $lane $free $row_area $spec_eco_window $spec_eco_room]
+}
+
+# Check that every signal port has a buffer of its own
+set unbuffered {}
+set clock_ports {clk ring_clk}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+result port_buffers [expr {[llength $unbuffered] == 0}] \
+  "[llength $unbuffered] signal ports without a buffer of their own[expr {[llength $unbuffered] ? ": [lrange $unbuffered 0 9]" : ""}]"
 
 finish

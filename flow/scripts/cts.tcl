@@ -208,11 +208,71 @@ while {$lane_mean - $ungated_mean > $balance_tolerance && $stage < $balance_stag
 }
 puts [format "cts: %d delay buffers put the ungated registers at %.1f ps" $stage [expr {$ungated_mean * 1e12}]]
 
+# Give far sinks of a leaf a buffer of their own
+# The tree builder left a few leaves whose sinks spread over 100 um, and their clock pins
+# came out at 160 ps of slew at the typical corner, where sign-off allows 60 ps. The sinks
+# of a leaf that lie further than the reach from its driver move behind one buffer placed
+# at their centre, so the long wire ends on a buffer input instead of on the clock pins.
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set split 0
+foreach root_name [concat [dict keys $lane_sinks] [list $ungated_clock_net $ring_clock]] {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    continue
+  }
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron]) > $leaf_reach} {
+        lappend far $iterm $x $y
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach {iterm x y} $far {
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [expr {[llength $far] / 3}]
+    set name [string map {\\ "" [ _ ] _ . _} [$net getName]]_far
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach {iterm x y} $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "cts: $split leaves gave their far sinks a buffer"
+estimate_parasitics -placement
+
+
 # Move the port registers to leaves that arrive near the mean
 # Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival.
 # The input registers at the west edge and the output registers at the notch sit at the ends
 # of their trees, so each one further than the tolerance from the mean moves to the leaf of
-# its own tree whose registers arrive nearest the mean, within reach.
+# its own tree whose registers arrive nearest the mean, within reach. This runs after the far
+# sinks have their buffers, because in run 10 a split leaf delayed two moved registers to 45 ps
+# past the mean.
 set sink_root {}
 foreach iterm $ungated_sinks {
   dict set sink_root $iterm [$block findNet $ungated_clock_net]
@@ -306,61 +366,109 @@ puts [format "cts: %d of %d port registers beyond %.0f ps of the mean %.1f ps mo
   $moved $far [expr {$port_skew_tolerance * 1e12}] [expr {$clock_mean * 1e12}] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
-# Give far sinks of a leaf a buffer of their own
-# The tree builder left a few leaves whose sinks spread over 100 um, and their clock pins
-# came out at 160 ps of slew at the typical corner, where sign-off allows 60 ps. The sinks
-# of a leaf that lie further than the reach from its driver move behind one buffer placed
-# at their centre, so the long wire ends on a buffer input instead of on the clock pins.
-set leaf_master [[ord::get_db] findMaster $leaf_buffer]
-set split 0
-foreach root_name [concat [dict keys $lane_sinks] [list $ungated_clock_net $ring_clock]] {
-  set root [$block findNet $root_name]
-  if {$root eq "NULL"} {
-    continue
-  }
-  foreach net [tree_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron]) > $leaf_reach} {
-        lappend far $iterm $x $y
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach {iterm x y} $far {
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [expr {[llength $far] / 3}]
-    set name [string map {\\ "" [ _ ] _ . _} [$net getName]]_far
-    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach {iterm x y} $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    incr split
+# Order each scan chain by clock arrival
+# In run 10, 4,372 of the 5,707 hold buffers sat on shift paths between flops on different
+# leaves. Each chain keeps its flops, its first and its last flop, and now runs through its
+# leaves from the latest to the earliest arrival, nearest neighbour first inside a leaf. Every
+# hop between leaves then goes to an equal or earlier clock, and the flop's clock-to-output
+# covers hold. The first and last flops stay because they are port registers, placed on
+# leaves near the mean arrival: a first flop taken from the latest leaf came out 118 ps late.
+set chains {}
+set chain_file [open $::env(PNR_DIR)/scan_chains.txt]
+foreach line [split [read $chain_file] \n] {
+  if {[regexp {^([0-9]+) ([0-9]+) (\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain [$block findInst $name]
   }
 }
-puts "cts: $split leaves gave their far sinks a buffer"
+close $chain_file
+if {[dict size $chains] != $scan_chain_count} {
+  puts "cts: ERROR [dict size $chains] chains in scan_chains.txt, $scan_chain_count expected"
+  exit 1
+}
+
+# Remove a buffer whose output nothing reads any more
+proc remove_unread_buffer {net} {
+  if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
+  set source [$input getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return [expr {1 + [remove_unread_buffer $source]}]
+}
+
+set reorder_file [open $::env(PNR_DIR)/5_scan_chains.txt w]
+puts $reorder_file "# chain position instance"
+set removed_buffers 0
+dict for {chain flops} $chains {
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set leaf_flops {}
+  foreach flop [lrange $flops 1 end-1] {
+    dict lappend leaf_flops [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {leaf members} $leaf_flops {
+    lappend keyed [list [mean_arrival [lmap flop $members {$flop findITerm CLK}]] $leaf]
+  }
+  lassign [$first getLocation] here_x here_y
+  set order [list $first]
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    set left [dict get $leaf_flops [lindex $entry 1]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [[lindex $left $index] getLocation] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lassign [$flop getLocation] here_x here_y
+      lappend order $flop
+    }
+  }
+  lappend order $last
+
+  # Connect the chain in its new order
+  set old_nets {}
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    lappend old_nets [$scan_input getNet]
+    $scan_input disconnect
+  }
+  set previous $head
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_reorder_$position"]
+      $output connect $previous
+    }
+    puts $reorder_file "$chain $position [$flop getName]"
+    incr position
+  }
+  foreach net [lsort -unique $old_nets] {
+    incr removed_buffers [remove_unread_buffer $net]
+  }
+  puts [format "cts: chain %d %5d flops over %3d leaves, from %s to %s" $chain [llength $order] [dict size $leaf_flops] \
+    [[lindex $order 0] getName] [$last getName]]
+}
+close $reorder_file
+puts "cts: scan chains ordered by clock arrival, $removed_buffers buffers left unread removed, wrote $::env(PNR_DIR)/5_scan_chains.txt"
 
 # Read the constraints again now that the tree is complete
 # The port budgets then count from the mean arrival at the registers.
@@ -381,7 +489,7 @@ puts [format "cts: WNS %.1f ps, hold WNS %.1f ps before repair" \
 
 # Repair setup, then hold at both corners with some margin for extraction
 set instances_before [llength [$block getInsts]]
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 puts "cts: setup repair added [expr {[llength [$block getInsts]] - $instances_before}] cells"
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -6,7 +6,7 @@ source $script_dir/settings_route.tcl
 source $script_dir/load.tcl
 source $script_dir/corners.tcl
 
-read_db $::env(PNR_DIR)/6_route.odb
+read_db $::env(PNR_DIR)/6_repair.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows
@@ -40,3 +40,4 @@ puts [format "final: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f p
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 source $script_dir/../../scripts/clock_report.tcl
+source $script_dir/../../scripts/loop_slack.tcl

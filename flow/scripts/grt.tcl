@@ -14,6 +14,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
 source $platform_dir/setRC.tcl
 
 # Route on M2 to M7, clocks from M4
@@ -59,7 +60,7 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -congestion_iterations $congestion_iterations -verbose \

@@ -86,6 +86,43 @@ source $script_dir/scan_stitch.tcl
 # leaves out clocks and the inputs held by case analysis (scan_en, scan_mode). It runs after
 # stitching, so that the scan ports get theirs too.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Buffer the ports that buffer_ports leaves out
+# It skips the inputs held by case analysis and the scan outputs, whose AND gates are then
+# constant. A buffer goes between each of these ports and its net, at the port's pin.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set added_port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch {clk ring_clk} [$port getName]] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_master ${name}_port_buffer]
+  set inner [odb::dbNet_create $block ${name}_port_net]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr added_port_buffers
+}
+puts "place: $added_port_buffers ports buffered by hand"
 detailed_placement
 
 # Stop on endpoints that no constraint reaches, now that every scan input is connected
@@ -119,7 +156,7 @@ detailed_placement
 # Repair setup at the slow corner and legalize again
 estimate_parasitics -placement
 puts [format "place: WNS %.1f ps before repair_timing" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

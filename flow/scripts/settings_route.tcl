@@ -20,7 +20,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set hold_margin 15
 set slew_margin 20
 set cap_margin 20
+
+# Fanout limit of the flow's repair after the tree, not of sign-off
+# The read-region decode of lane 0's table port drove 45 loads through one BUFx5 in run 10
+# and came out at 484 ps of slew after extraction, although it met the limit on the estimate.
+# A limit of 16 at placement buffered 389 nets and cost 680 ps before timing repair.
+set max_fanout 32
 set hold_buffer_percent 10
+
+# Repair on the routed layout, from its own extraction
+set routed_hold_margin 3
+set routed_slew_margin 10
+set routed_cap_margin 10
 
 # Global routing
 set routing_adjustment 0.25

@@ -1,0 +1,151 @@
+# Timing repair on the routed layout
+
+set script_dir [file dirname [info script]]
+source $script_dir/settings.tcl
+source $script_dir/settings_route.tcl
+source $script_dir/load.tcl
+source $script_dir/corners.tcl
+
+read_db $::env(PNR_DIR)/6_route.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer $routing_adjustment
+file mkdir $::env(PNR_DIR)/reports
+
+# Read the extracted parasitics into each corner before the constraints
+read_spef -corner slow $::env(PNR_DIR)/6_route.spef
+read_spef -corner fast $::env(PNR_DIR)/6_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/6_route_drv.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_route_hold.rpt
+puts [format "repair: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps from extraction" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# Note each cell's master, place and connections
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+}
+
+# Repair slew, load, setup and hold on the extracted parasitics
+# Case analysis is lifted during repair_design, as in the earlier stages, so that the scan
+# enable net is repaired too. The hold margin is small here because the parasitics are those
+# of the layout itself.
+global_route -start_incremental
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value eq "0" || $value eq "1"} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+puts [format "repair: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps after repair, changed nets estimated" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master x y status
+  if {$master eq [[$inst getMaster] getName] && $status ne "LOCKED" && $status ne "FIRM"} {
+    lappend locked $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Count the changes and drop the wires of every net whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$x != $now_x || $y != $now_y} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/6_repair_congestion.rpt
+global_connect
+
+# Keep guides only on the nets to route again
+# The detailed router routes every net that has guides. With the guides of the first route
+# still on all nets, it routed the whole layout again over the old wires and stood at 608,271
+# violations at 40% of its first pass.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "repair: guides cleared on $cleared unchanged nets"
+
+# Route the changed nets
+set start [clock seconds]
+detailed_route -output_drc $::env(PNR_DIR)/reports/6_repair_drc.rpt \
+  -droute_end_iter $detailed_route_iterations -verbose 1
+puts "repair: routed after [expr {[clock seconds] - $start}] s"
+check_antennas
+
+write_db $::env(PNR_DIR)/6_repair.odb
+puts "repair: wrote $::env(PNR_DIR)/6_repair.odb"
