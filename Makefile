@@ -34,6 +34,7 @@ $(STAMP_DIR)/%.sha: FORCE
 -include flow/physical.mk
 -include flow/views.mk
 -include flow/checks.mk
+-include eco/eco.mk
 
 # Synthesis
 RTL := $(sort $(wildcard rtl/*.sv))

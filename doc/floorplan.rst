@@ -24,9 +24,12 @@ Database            Contents
 ``4_gpl.odb``       Global placement
 ``4_place.odb``     Scan chains stitched, ports buffered, design repaired and
                     legalized
-``5_cts.odb``       Clock trees, SRAM clock buffers, setup and hold repair
+``5_cts.odb``       Clock trees, SRAM clock buffers, scan chains ordered by clock
+                    arrival (``5_scan_chains.txt``), setup and hold repair
 ``5_grt.odb``       Global routing, repair on the routed estimate
 ``6_route.odb``     Detailed routing
+``6_repair.odb``    Repair on the extracted layout (``6_route.spef``), changed nets
+                    routed again
 ``6_final.odb``     Filler in every gap, with ``6_final.def``, ``6_final.v`` and
                     ``6_final.spef``, and ``6_final.gds`` streamed from the DEF
 =================== ============================================================
@@ -252,8 +255,14 @@ the chains are stitched, if any endpoint is unconstrained.
 The candidate regions guide the floorplan, not the placer. Global placement
 is timing and routability driven over the whole L, and keeps each lane's
 logic against its own macro pins. Scan stitching, ``repair_design``,
-legalization and ``repair_timing`` follow. Every port that switches gets a
-``BUFx2`` after stitching, so that the scan ports get one too.
+legalization and ``repair_timing`` follow. Every signal port gets a
+``BUFx2`` of its own after stitching, so that the scan ports get one too.
+``buffer_ports`` leaves out the inputs that case analysis holds
+(``scan_en``, ``scan_mode``) and the scan outputs, whose AND gates are then
+constant, so the stage buffers these by hand at their pins. No later repair
+removes a buffer, because every ``repair_timing`` runs with
+``-skip_buffer_removal``: in run 10 a repair took the buffers off six scan
+outputs.
 
 ``repair_design`` skips nets that case analysis holds constant, and
 ``scan_en`` reaches every scan flop. The stage lifts the case analysis of
@@ -281,6 +290,9 @@ region holds after placement, and fails on any of these:
   than eight, a chain that crosses clocks or lanes, ends on a synchronizer's
   first stage or does not end in the AND with ``scan_en``, or a scan flop in
   no chain
+- less than 15 um2 of free row area within 8 um of a lane's set-choice
+  ``state`` flops, which is the room that the ECO's cells need beside them
+- a signal port, other than the two clocks, without a buffer of its own
 
 ``make check-floorplan-fault`` shows the check failing on two altered inputs
 kept in ``tests/cases``. One is a settings file that lets signals route up

@@ -119,7 +119,7 @@ What the formatter owner receives
 ---------------------------------
 
 - The pin order of ``code_out_data`` and ``code_out_valid`` along the two
-  inner edges of the notch, as the floorplan script places them.
+  inner edges of the notch, in the table below.
 - The LEF and the Liberty views of both revisions, which have identical
   pins and port budgets.
 - The output protocol from *Interface*, section "Output". A pixel taken at
@@ -127,6 +127,14 @@ What the formatter owner receives
   whenever ``code_out_valid`` is low, and a disabled lane puts 0 in its 24
   bits.
 - The 380 ps output budget above.
+
+The formatter's 73 ports run north along the notch's west edge on M4, then
+east along its south edge on M5. ``scripts/pin_order.tcl`` generates the
+table from the final layout (``make pin-order``), and ``make
+check-pin-order`` fails when a layout's order differs from it. Both
+revisions have the same pins, because the ECO keeps the pins and their order.
+
+.. include:: pin_order.rst
 
 Views
 -----

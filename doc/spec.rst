@@ -279,7 +279,8 @@ The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``. ASAP7's scan flop has only a QN output, so the chains
 invert. ``scan_out`` is ANDed with ``scan_en`` and stays 0 in ``func``. No
 chain ends on the first stage of a synchronizer. The chain lengths are fixed
-from the scan netlist.
+from the scan netlist. The order inside each chain is set after the clock
+tree, by clock arrival, and is written to ``build/pnr/5_scan_chains.txt``.
 
 Floorplan
 ---------
@@ -392,9 +393,16 @@ Global routing uses a capacity adjustment of 25% on every layer and stops on
 any overflow. Repair after global routing keeps a margin of 20% on slew and
 load, because the scan enable tree met the slew limit on the router's
 estimate and missed it after extraction. Detailed routing runs to 64 passes.
-There is no repair on the routed layout yet. A trial stage that repaired on
-the extracted parasitics and routed the changed nets again stopped in the
-detailed router (run 10's record). Filler cells of the three Vt flavors fill
+
+A repair stage then works on the routed layout. It extracts the layout in a
+session of its own, because extraction drops the router's patches from the
+wires in memory. It reads the parasitics into both corners, repairs slew,
+load, setup and hold with margins of 10%, 10% and 3 ps, and legalizes with
+every unchanged cell locked, so that only new and resized cells move. The
+wires of every net whose pins changed or moved are removed, and the guides
+of all other nets are cleared, because the detailed router routes every net
+that has guides. The router then routes the changed nets alone, next to the
+wires that stay. Filler cells of the three Vt flavors fill
 every gap, because each row piece takes the implant of its cells. The GDS is
 streamed by KLayout with the platform's technology file, and the SRAMs stay
 empty cells because the platform has no layout for them.
@@ -422,10 +430,25 @@ the lane tree instead, a macro at the edge of the lane was clocked up to
 180 ps after the lane registers. The plan allows about 4,200 hold buffers,
 two for each SRAM input.
 
+Leaves whose sinks spread further than 40 um from their driver give the far
+sinks a ``BUFx4`` of their own. Registers on port paths whose arrival lies
+more than 20 ps from the mean then move to the leaf of their own tree that
+arrives nearest the mean, within 60 um. The moves come after the leaf
+splits, so that no split delays a moved register again.
+
+Each scan chain is then ordered by clock arrival. It keeps its flops, its
+first net and its last flop, and runs through its leaves from the latest
+arrival to the earliest, nearest neighbour first inside a leaf. Every hop
+between leaves then goes to an equal or earlier clock, so shift paths need
+no hold buffers. Shift setup has the 10 ns period of ``shift``.
+
 After the tree the constraints are read again, so that the port budgets
 count from the mean arrival at the registers, and setup and hold are repaired
-at SS and FF with a hold margin of 10 ps. Run 8 in ``runs/`` gives the
-measured latency, skew and buffer counts.
+at SS and FF with a hold margin of 15 ps. The margin is the measured error of
+the router's estimate at FF. On the 200 worst hold endpoints of run 10,
+extraction was 4.7 ps worse than the estimate on average and 15.1 ps worse at
+the tenth percentile. The repair on the routed layout covers the rest with
+3 ps.
 
 Budgets
 -------
@@ -596,6 +619,82 @@ revisions from a clean checkout and ``signoff run signoff/crm.toml`` and
 ``signoff run signoff/crm_eco.toml`` both end in SIGNOFF PASS, with the
 project's scripts passing too. The runs are recorded in ``runs/``.
 
+Mutants
+~~~~~~~
+
+Sign-off inserts mutants into the RTL one at a time and counts those that make
+a run fail. The bench catches 26 of the 30 mutants drawn over all modules and
+18 of the 20 drawn in control logic. The six that survive change nothing that
+you can see at the ports while the inputs keep to *Interface*, so no test can
+catch them. The table names each one by its number in ``mutants/mutants.csv``
+of the sign-off output.
+
+====== ======================================== =====================================================================
+Mutant Change                                   Why no run can catch it
+====== ======================================== =====================================================================
+10     In lane 0, ``take | lane_busy |          The lane clock then never stops. The gate is closed only when the
+       port_active`` in the gate enable is      lane takes no pixel, has no valid pixel in S1 to S13 and no pending
+       stuck at 1.                              line-buffer write, serves no table access and is not in reset. At
+                                                such an edge no stage holds a valid pixel and the output register
+                                                already holds 0. Every register that carries state from one pixel to
+                                                the next loads only with a valid bit, a table access or reset, and
+                                                every SRAM chip enable is low. SRAM read data are used only in the
+                                                cycle after the read. An extra lane-clock edge therefore changes no
+                                                output. The bench may not look inside the design, and the gate has
+                                                no port.
+15     In lane 1, ``scan_en`` is inverted at    In ``func`` the lane clock never stops, as with mutant 10. In
+       the gate's test enable.                  ``shift`` an idle lane 1 keeps its gate closed, but the RTL has no
+                                                scan chains and *Interface* holds ``scan_en`` at 0 in functional
+                                                operation. The scan shift check sees it on the netlist. With the
+                                                test enable of lane 1's gate tied low in a copy of the final
+                                                netlist, as the mutant gives in ``shift``, chains 2 and 3 fail and
+                                                the other six pass.
+20     In the input stage, the case match of a  A pixel with both marks then leaves ``next_len1`` unchanged instead
+       pixel with neither ``pix_in_sof`` nor    of setting it to 1. Such a pixel is a line of one pixel, which
+       ``pix_in_eol`` is stuck at 1 in the      *Interface* does not allow. Only the field that holds it can
+       logic of ``next_len1``.                  differ, because every row length that a later field reads is set by
+                                                a line end of that field.
+32     In lane 0's table port, the ``READY``    Every way into ``READY`` (from ``WAIT_LOW`` after a reset, or from
+       label in the logic of ``acknowledge``    ``ANSWERED`` with the request low) leaves ``acknowledge`` low, so
+       becomes ``WAIT_LOW``, so ``READY``       clearing it again changes nothing.
+       clears ``acknowledge`` while the
+       request is low.
+98     In lane 2's gradient unit, ``row_word``  An active lane takes every pixel that the input stage takes, so in a
+       loads at every lane-clock edge instead   cycle without a valid S1 pixel S1 still holds the lane's last pixel
+       of only with a valid S1 pixel.           and the load writes the same byte again. In a lane that is not
+                                                active the row word is not used before the next field, which writes
+                                                every byte of a word up to the row's end before the word is stored.
+                                                Bytes past the end of a row are stored but never read, because the
+                                                window replaces a row above beyond its length.
+105    In the input stage, the ``!reset`` term  Pixels offered in core reset then load the input registers that have
+       of ``taken`` is stuck at 1.              no reset (marks, intensity, motion, position and row lengths). Their
+                                                valid bit, the stream counters and the field number still reset, and
+                                                the next taken pixel reloads them all, so they differ only while
+                                                their valid bit is 0. No unit uses them then, as section Resets
+                                                says of the datapath flops without reset.
+====== ======================================== =====================================================================
+
+These reasons come from reading the RTL. Each mutant was also applied by hand
+to a copy of the RTL and checked as follows. None of these checks is kept in
+the repository.
+
+- The twelve runs pass with each mutant in place.
+- Each mutant was simulated beside the unchanged RTL, with every output
+  compared in every cycle. Over the twelve runs, and over three more runs with
+  long gaps inside lines, lanes stopped and restarted around table accesses,
+  and core resets with pixels offered throughout, no output differs. In a run
+  that sends a line of one pixel, mutant 20 differs and the others do not.
+- For mutants 20, 32 and 105, an SBY proof (``abc pdr``) of the input stage or
+  the table port against its mutant, both copies starting from zeros, shows
+  equal outputs. For mutant 20 the proof assumes no pixel with both marks, and
+  it fails without that assumption. For mutant 105 the data outputs are
+  compared only while the valid output is high, and the proof fails if they
+  are compared in every cycle. A second proof shows that ``acknowledge`` is
+  low in ``READY`` from any start once a reset has been seen.
+
+The arguments for mutants 10, 15 and 98 therefore rest on reasoning and
+simulation, not on a proof.
+
 Restructuring of the recurrence
 -------------------------------
 
@@ -688,38 +787,189 @@ proofs*, section "Restructuring 2: stay decisions ahead of the loop".
 Entry             Form                                                       Proof
 ================= ========================================================== ===============================
 Base              ``stay_s7[s]`` selects ``s`` or ``kmin``                   ``make proof``, twelve tasks pass
-ECO               ``h`` selects ``stay2_s7[s]`` or ``stay_s7[s]``            its own, with the ECO
+ECO               ``h`` selects ``stay2_s7`` or ``stay_s7[s]``               ``make eco-proof``, fifteen pass
 ================= ========================================================== ===============================
 
 ECO revision
 ~~~~~~~~~~~~
 
 After netlist freeze the switching penalty doubles when the previous pixel
-itself changed set. One history flop per lane holds ``h``, true when ``s``
-differs from the state before it. It updates on valid pixels only and is
-cleared with the state. For a first pixel ``h`` is taken as 0, so
-``first_choice_s7`` does not change. Both revisions are delivered, because
-the fix is not yet approved.
+itself changed set. One history flop per lane holds ``h``, which is set when
+the last valid pixel changed the state. It updates on valid pixels only and is
+cleared with the state. For a first pixel the state is taken as 0 and ``h`` as
+0, so ``first_choice_s7`` does not change. Both revisions are delivered,
+because the fix is not yet approved.
 
-In the restructured form a doubled penalty only adds a second stay vector.
-S6 forms ``stay2_j = p_j and c_j <= m + 2P`` beside ``stay_j``, S7 registers
-it as ``stay2_s7``, and the loop selects ``stay2_s7[s]`` when ``h`` is set
-and ``stay_s7[s]`` otherwise. The loop gains one 2-to-1 multiplexer of a
-single bit. ``m + 2P`` is at most 8,189 and still fits 13 bits.
+The ECO builds on the fact that ``h`` can only be set right after a move, and
+a move always goes to the lowest-cost set of the moving pixel. A pixel that is
+not kept loses to ``kmin`` under any penalty that is not negative (see *Why
+the two forms agree*), and ``kmin`` differs from ``s``, because either ``s`` is
+not permitted or ``c_s > m + 2P >= m``. A first choice other than 0 is
+``kmin`` too. Only that one set, ``q``, can need the doubled penalty, and it
+is known a cycle ahead. While a pixel is in S6 the previous valid pixel is
+either in S7, with ``q`` in ``lowest_s7``, or has already loaded ``state``.
 
-The added logic stays out of the loop, but it is not small. Each lane gains
-a 13-bit adder, one 13-bit comparison per set and eight S7 flops besides the
-history flop. A trial synthesis of ``crm_set_choice`` at 8 sets grows by
-about 290 cells, so the three lanes need several times the limit of 300
-changed instances given below. That limit or this form of the ECO must be
-revisited before the ECO is built.
+===== ============================================================== ====================
+Stage Added work                                                     New flop per lane
+===== ============================================================== ====================
+S6    ``q`` is ``lowest_s7`` while ``valid_s7`` is set and ``state``   ``stay2_s7``
+      otherwise. A 6-to-1 multiplexer selects ``c_q`` and ``p_q``,
+      and ``stay2 = p_q and c_q <= m + 2P``
+S7    ``keep = h ? stay2_s7 : stay_s7[s]``. On a valid pixel ``h``      ``h``
+      loads ``first_choice_s7 != 0`` for a first pixel and ``!keep``
+      otherwise
+===== ============================================================== ====================
 
-A smaller form uses the fact that ``h`` can only be set when the state has
-just moved to the lowest-cost set of the previous pixel (or to its first
-choice). S6 then needs one comparison, of the cost of that one candidate
-against ``m + 2P``, behind a 6-to-1 multiplexer of costs, and S7 keeps one
-more flop. That is about 100 cells a lane, still near the limit for three
-lanes. The choice between these forms is open.
+The loop gains one 2-to-1 multiplexer of a single bit. The compare adds
+``m``, ``2P`` and the complement of ``c_q`` in a carry-save row and keeps only
+the carry out of the sum plus 1. It takes ``m`` and ``P`` straight from their
+registers instead of adding ``P`` to ``limit_s6``, because the stay paths
+through that adder have only 14.7 ps (lane 2) to 118.6 ps (lane 0) of setup
+slack at SS on run 10's final database. ``m + 2P`` is at most 8,189 and fits
+13 bits. The flops are ``h`` and ``stay2_s7`` in ``u_set_choice``, which the
+ECO script finds by those names.
+
+The reference model keeps ``h`` in bit 3 of the state that the bench carries
+for each lane, so every place that clears the state clears ``h`` too. The
+bench's ramp run ends with the ECO's directed cases, which you can also run
+alone as ``+test=history``. They cover a change of set followed by a margin of
+``P + 16``, ``1.5P``, exactly ``2P`` and ``2P + 16``, two changes in a row,
+``h`` across 1, 2 and 6 bubbles, a set that is not permitted, the first pixels
+after the lanes are enabled again, ``ring_rst_n``, ``rst_n`` and both resets
+after a change of set, a slow pan whose soft edge alternates between two sets,
+and 144 pixels over all cases in random order. Against the base RTL the
+history run fails, and so do 8 of the 12 sign-off runs.
+
+Cells
+^^^^^
+
+At 6 sets the patch places the select, the compare and the next value of
+``h`` as LVT cells of the kit, with instance names in ``u_set_choice`` that
+survive synthesis. ABC maps the same logic written as plain
+RTL to about three times as many cells (see *Size*). None of the cells is on
+the flow's dont-use list. At 7 and 8 sets the select and the compare are
+plain RTL, so that the proof still runs at those sizes.
+
+================================ ============================================== =================================== =====
+Group                            Instances in ``u_set_choice``                  Cells                               Count
+================================ ============================================== =================================== =====
+Decode of ``q``                  ``g_cells.g_moved[0:2].u_mux``, ``u_even``,    4 AO22x2, OAI22x1, 2 NOR2x1         7
+                                 ``u_lowest_below_two``,
+                                 ``u_state_below_two``, ``u_below_two``
+Select, for each of the 13 bits  ``g_cells.g_select[0:12].u_even``, ``u_odd``,  2 AO222x2, AOI22x1                  39
+                                 ``u_merge``
+Carry-save row                   ``g_cells.u_row_start``,                       NAND2x1, 11 FAx1                    12
+                                 ``g_cells.g_row[1:11].u_full_adder``
+Chain, bits 1 to 6               ``g_cells.u_chain_start``,                     AND2x2, 5 MAJx2                     6
+                                 ``g_cells.g_chain[2:6].u_majority``
+Chain, bits 7 to 11, twice       ``g_cells.u_zero_start``, ``u_one_start``,     AND2x2, OR2x2, 8 MAJx2              10
+                                 ``g_cells.g_upper[8:11].u_majority_zero``,
+                                 ``u_majority_one``
+Carry out and mask bit           ``g_cells.u_chain_select``, ``g_cells.u_stay`` AO21x1, OA21x2                      2
+Next value of ``h``              ``u_first_choice_zero``, ``u_kept``,           AND3x1, 2 AO22x1, NOR2x1            4
+                                 ``u_hold``, ``u_clear``
+Total                                                                                                               80
+================================ ============================================== =================================== =====
+
+The decode relies on the state and ``lowest_s7`` never holding 6 or 7. Bit 1
+of ``q`` alone then marks sets 2 and 3, and bit 2 marks sets 4 and 5. One
+AO222 takes the even sets and one the odd sets with the same three selects,
+and an AOI22 picks between them by bit 0.
+
+ASAP7's flops have only a QN output, so the true value of a register costs an
+inverter unless the base already has one. The cells therefore take the
+inverted costs, mask bits, ``m``, ``P`` and ``first_choice_s7``, which the RTL
+writes as ``~cost_s6`` and so on and synthesis connects to QN. The AO222 cells
+pass inverted bits, and the AOI22 gives ``c_q`` and ``p_q``. FAx1 drives both
+of its outputs inverted (CON and SN). With ``~m``, ``~2P`` and ``c_q`` at its
+inputs it gives the true sum and carry of ``m``, ``2P`` and ``~c_q``. The 1 of
+the subtraction enters at bit 0, where ``2P`` is 0, so the row's carry out of
+bit 0 is ``m[0] | ~c_q[0]`` (one NAND2 of ``~m[0]`` and ``c_q[0]``) and no
+carry leaves bit 0 of the chain. The cells still need the true values of
+``valid_s7``, ``state``, ``lowest_s7``, the core reset and ``first_s7``. In the
+base's final netlist all of them but ``first_s7`` already have an inverter.
+
+One chain of 11 majority gates makes the S6 path 710.3 ps long. Bits 7 to 11
+therefore ripple twice, once for each carry into bit 7, and the carry out of
+bit 6 picks one of them with an AO21. This works because the chain for a
+carry of 0 never has a higher carry out than the chain for a carry of 1. It
+costs 6 cells a lane and shortens the path to 570.0 ps. Both figures are for
+the module mapped alone, timed by OpenSTA at SS with the functional clock,
+uncertainty and late derate, an ideal clock and no wires, and include the
+setup time. The period leaves 816.7 ps. The worst path starts at
+``valid_s7`` and runs through the decode AO22 that drives 26 select inputs,
+the select, one full adder, six chain cells, the AO21 and the OA21.
+
+Size
+^^^^
+
+``make eco-size`` maps ``crm_set_choice`` at 6 sets alone, with and without
+the patch, as the flow does (Yosys with the Kogge-Stone adder map, then
+``dfflibmap`` and ABC's area script on the SS libraries with the flow's
+dont-use list). Its inputs come from flops, as in a lane. A whole-module
+difference is not what the ECO adds, because ABC maps the base's logic
+differently once the new logic is in the module. The script therefore also
+cuts the ECO logic out at the registers and nets that the base already has
+and maps it apart, as it will be added to the frozen netlist. An inverter
+that the cut leaves on a register input of the ECO logic is not counted,
+because the flop's QN output gives that value (105 a lane).
+
+========================================================== ===================
+Mapping                                                    Cells
+========================================================== ===================
+Base ``crm_set_choice``                                    1,566
+Patched ``crm_set_choice``                                 1,606 (40 more)
+ECO logic apart: 80 kit cells, 2 from ABC, 2 flops         84 a lane
+Whole design, base synthesis                               51,247
+Whole design, ``make eco-synth``                           52,040 (793 more)
+========================================================== ===================
+
+The two cells from ABC form ``keep``. The synthesis of the whole patched
+design keeps the 240 kit cells with their names and has 6 more flops, and ABC
+maps the base's logic to 547 more cells elsewhere. The physical ECO takes only
+the fan-in cones of the changed registers from that netlist. In each lane the
+fan-in of ``state``, ``h`` and ``stay2_s7`` holds the 80 kit cells and 51 or
+52 other cells, against 45 or 46 in the fan-in of ``state`` in the base
+synthesis.
+
+The same logic written as plain RTL was mapped apart in four forms, which
+``eco/size`` keeps as patches on the kit-cell form:
+
+================================================================ ==============
+ECO logic                                                        Cells a lane
+================================================================ ==============
+Kit cells (chosen)                                               84
+AND-OR select, carry-save compare with ``m + 2P``                240
+AND-OR select, ``c_q <= limit_s6 + P`` as written                299
+AND-OR select, carry-save compare with ``limit_s6 + P``          222
+Indexed part-select, carry-save compare with ``m + 2P``          262
+================================================================ ==============
+
+Among the plain forms, the carry-save compare with ``limit_s6`` maps 18 cells
+smaller, but it sits behind the limit adder, whose paths have the least slack
+in S6.
+
+================================================ ========== ============
+Changed instances                                Per lane   Three lanes
+================================================ ========== ============
+New logic and its two flops                      84         252
+Inverter for ``first_s7``, which the base lacks  1          3
+Clock hook-up to existing leaves                 0          0
+Scan hook-up into existing chains                0          0
+Hold buffers, one for each new flop (margin)     2          6
+Setup repair, 10% of the new cells (margin)      9          27
+Total                                            96         288
+Limit                                                       300
+================================================ ========== ============
+
+The kit-cell form fits the limit with 12 instances to spare. Cells that
+legalization moves to make room are not counted here. A cheaper form that
+doubles ``P`` at the input of the S6 limit adder, for every set, would need
+only about 12 two-input selects a lane. Its select, however, is the next value
+of ``h``, which depends on the S7 decision of the previous pixel. In run 10
+that decision is ready about 420 ps after the clock edge in lane 0, and the
+limit adder and compares behind it take about 490 ps, more than the 817 ps
+that the period leaves together.
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.

@@ -139,3 +139,17 @@ views-lef-fault: $(VIEWS_ODB)
 	$(call views_fault_input,views_uncut_abstract,$(VIEWS_ODB),$(VIEWS_DIR)/faults/lef/crm.lef)
 	$(call views_fault_check,$(VIEWS_SCRIPTS)/views_lef_check.tcl,fault_views_lef_check,$(VIEWS_FAULT_LEF),[0-9]+ obstruction shapes reach into the notch)
 	@echo "fault: views_lef_check failed on the altered abstract"
+
+# Formatter pin order
+# The table in the integration notes is generated from the final layout. check-pin-order
+# fails when a layout's order differs from the committed table.
+PIN_ORDER_DOC := doc/pin_order.rst
+
+.PHONY: pin-order check-pin-order
+pin-order: $(VIEWS_ODB)
+	@PIN_ODB=$(VIEWS_ODB) PIN_RST=$(PIN_ORDER_DOC) $(OPENROAD) -exit -no_splash -threads 1 scripts/pin_order.tcl
+
+check-pin-order: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)
+	@PIN_ODB=$(VIEWS_ODB) PIN_RST=$(VIEWS_DIR)/pin_order.rst $(OPENROAD) -exit -no_splash -threads 1 scripts/pin_order.tcl
+	@diff -u $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.rst && echo "check-pin-order: $(VIEWS_ODB) has the pin order of $(PIN_ORDER_DOC)"
