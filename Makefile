@@ -35,6 +35,7 @@ $(STAMP_DIR)/%.sha: FORCE
 -include flow/views.mk
 -include flow/checks.mk
 -include eco/eco.mk
+-include eco/physical.mk
 
 # Synthesis
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -104,17 +105,51 @@ early: $(EARLY_INPUT)
 FINAL_STAGES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 OWN_CHECKS := check-scan-shift check-four-state check-bench-figures check-vt check-utilization clock-report
 
-.PHONY: signoff
-signoff: $(FINAL_STAGES) views
+# The ECO revision follows the base, on the base's final database, with the same checks.
+ECO_VIEWS_VARS := VIEWS_ODB=build/eco/pnr/6_final.odb VIEWS_DIR=build/eco/views STAMP_DIR=build/eco/stamps \
+  SYNTH_ODB=build/eco/flow/results/crm/1_synth.odb
+ECO_CHECK_VARS := CHECKS_DIR=build/eco/checks SCAN_NETLIST=build/eco/pnr/6_final.v \
+  SCAN_CHAINS=build/eco/pnr/5_scan_chains.txt
+
+.PHONY: signoff signoff-base signoff-eco
+signoff:
 	@failed=""; \
-	echo "signoff: every check on the finished layout"; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions passed"
+
+signoff-base: $(FINAL_STAGES) views
+	@failed=""; \
+	echo "signoff: every check on the finished base layout"; \
 	signoff run signoff/crm.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) check-pin-order; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: all checks passed"
+	if [ -n "$$failed" ]; then echo "signoff: base FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: base, all checks passed"
+
+signoff-eco: $(FINAL_STAGES) eco-src eco-synth eco-layout
+	@failed=""; \
+	echo "signoff: views of the ECO revision"; \
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS) || failed="$$failed views"; \
+	echo "signoff: every check on the finished ECO layout"; \
+	signoff run signoff/crm_eco.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	echo "signoff: make check-scan-shift on the ECO netlist"; \
+	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECK_VARS) || failed="$$failed check-scan-shift"; \
+	for check in check-four-state check-bench-figures; do \
+	  echo "signoff: make $$check on the ECO RTL"; \
+	  DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	for check in check-vt check-utilization check-pin-order; do \
+	  echo "signoff: make $$check on the ECO layout"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_VIEWS_VARS) || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: clock report and set-choice loop of the ECO layout"; \
+	grep -E '^(clock_report|loop_slack): ' build/eco/pnr/logs/6_final.log || failed="$$failed clock-report"; \
+	if [ -n "$$failed" ]; then echo "signoff: ECO FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: ECO, all checks passed"
 
 # Continuous integration
 # The bench runs even when the flow fails, so that one landing shows both.
@@ -126,6 +161,8 @@ ci:
 	@failed=""; \
 	echo "ci: make bench"; \
 	$(MAKE) --no-print-directory bench || failed="$$failed bench"; \
+	echo "ci: make eco-bench"; \
+	$(MAKE) --no-print-directory eco-bench ECO_CHECKS=lock,design,bench,coverage || failed="$$failed eco-bench"; \
 	echo "ci: make place"; \
 	if $(MAKE) --no-print-directory place; then \
 	  for step in $(PLACED_CHECKS); do \

@@ -24,10 +24,13 @@ $(ECO_SRC)/.patched: $(ECO_INPUTS) $(ECO_PATCHES) eco/crm_tb_history.svh
 	@touch $@
 
 # Testbench through sign-off
+# CI leaves the mutants out to stay near its time budget; make signoff runs them.
+ECO_CHECKS ?= lock,design,bench,mutants,coverage
+
 .PHONY: eco-bench
 eco-bench: eco-src
-	@echo "eco-bench: sign-off checks lock,design,bench,mutants,coverage on the ECO revision"
-	signoff run signoff/crm_eco.toml --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff_bench -j 4
+	@echo "eco-bench: sign-off checks $(ECO_CHECKS) on the ECO revision"
+	signoff run signoff/crm_eco.toml --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff_bench -j 4
 
 # Synthesis of the patched RTL
 # The copied flow/config.mk finds the RTL and constraints beside itself, in the patched copy.

@@ -14,6 +14,7 @@ latency_margin=24
 time_limit=${BENCH_TIME_LIMIT:-600}
 
 [[ $# -eq 2 ]] || fail "usage: bench_figures.sh CELL_MODELS WORK_DIR, or bench_figures.sh --log LOG"
+design=${DESIGN_JSON:-design.json}
 
 if [[ $1 == --log ]]; then
   log=$2
@@ -26,20 +27,21 @@ else
   for tool in verilator jq make timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
   done
-  [[ -s design.json ]] || fail "design.json is missing"
+  [[ -s $design ]] || fail "$design is missing"
   [[ -s $cells ]] || fail "cell models $cells are missing"
 
   # Build the bench as design.json gives it, with the kit's clock gate model
-  mapfile -t sources < <(jq -r '.files[], .bench.files[]' design.json)
-  top=$(jq -r '.bench.top' design.json)
-  timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
-  period=$(jq -r '.clocks[0].period_ns' design.json)
-  plusargs=$(jq -r '.bench.plusargs[] | select(test("^\\+test=workload( |$)"))' design.json)
-  [[ -n $top && ${#sources[@]} -gt 0 && -n $plusargs && $period != null ]] || fail "design.json has no bench top, files, workload run or clock period"
+  mapfile -t sources < <(jq -r '.files[], .bench.files[]' "$design")
+  top=$(jq -r '.bench.top' "$design")
+  timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
+  period=$(jq -r '.clocks[0].period_ns' "$design")
+  mapfile -t includes < <(jq -r '.bench.inc[]? | "-I" + .' "$design")
+  plusargs=$(jq -r '.bench.plusargs[] | select(test("^\\+test=workload( |$)"))' "$design")
+  [[ -n $top && ${#sources[@]} -gt 0 && -n $plusargs && $period != null ]] || fail "$design has no bench top, files, workload run or clock period"
   echo "bench_figures: building $top with Verilator from ${#sources[@]} files"
   status=0
   timeout "$time_limit" verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$top" --Mdir "$work/obj" -o bench -j 4 --build-jobs 4 \
+    --top-module "$top" --Mdir "$work/obj" -o bench -j 4 --build-jobs 4 "${includes[@]}" \
     models/*.sv "$cells" "${sources[@]}" > "$work/build.log" 2>&1 || status=$?
   if [[ $status -ne 0 ]]; then
     grep -E '%Error' "$work/build.log" | head -n 20 || tail -n 20 "$work/build.log"

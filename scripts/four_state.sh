@@ -10,6 +10,7 @@ fail() {
 }
 
 [[ $# -ge 2 ]] || fail "usage: four_state.sh CELL_MODELS WORK_DIR [REPLACEMENT.sv ...]"
+design=${DESIGN_JSON:-design.json}
 cells=$1
 work=$2
 shift 2
@@ -19,13 +20,13 @@ time_limit=${FOUR_STATE_TIME_LIMIT:-300}
 for tool in iverilog vvp jq timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[[ -s design.json ]] || fail "design.json is missing"
+[[ -s $design ]] || fail "$design is missing"
 [[ -s $cells ]] || fail "cell models $cells are missing"
 mkdir -p "$work"
 
 # Take the RTL from design.json, with any replacement standing in for the file of its name
-mapfile -t rtl < <(jq -r '.files[]' design.json)
-[[ ${#rtl[@]} -gt 0 ]] || fail "design.json lists no RTL files"
+mapfile -t rtl < <(jq -r '.files[]' "$design")
+[[ ${#rtl[@]} -gt 0 ]] || fail "$design lists no RTL files"
 for replacement in "$@"; do
   [[ -s $replacement ]] || fail "replacement $replacement is missing"
   found=0

@@ -44,6 +44,57 @@ foreach net [$block getNets] {
 # enable net is repaired too. The hold margin is small here because the parasitics are those
 # of the layout itself.
 global_route -start_incremental
+
+# Move late port registers up one level of their clock tree
+# Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival
+# at SS. A register that arrives later than the limit below moves from its leaf net to the
+# net that drives the leaf buffer, when the buffer's input arrives nearer the mean. The same
+# gate still clocks it, since the buffers of a tree do not cross a clock gate.
+set port_skew_limit 30.0
+source $script_dir/../../scripts/clock_report.tcl
+set clock_mean 0.0
+set clock_pin_count 0
+dict for {pin clocks} $arrivals {
+  if {[dict exists $clocks clk slow]} {
+    set sides [dict get $clocks clk slow]
+    set clock_mean [expr {$clock_mean + ([dict get $sides max] + [dict get $sides min]) / 2}]
+    incr clock_pin_count
+  }
+}
+set clock_mean [expr {$clock_mean / $clock_pin_count * 1e12}]
+set raised 0
+set late 0
+dict for {pin clocks} $arrivals {
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  if {![dict exists $port_registers $inst_name] || ![dict exists $clocks clk slow]} {
+    continue
+  }
+  set sides [dict get $clocks clk slow]
+  set offset [expr {([dict get $sides max] + [dict get $sides min]) / 2 * 1e12 - $clock_mean}]
+  if {$offset <= $port_skew_limit} {
+    continue
+  }
+  incr late
+  set clock_iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set leaf_driver [$leaf getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer_input [[$leaf_driver getInst] findITerm A]
+  set parent [$buffer_input getNet]
+  set input_pin [sta::find_pin "[[$leaf_driver getInst] getName]/A"]
+  set input_sides [dict get [clock_pin_arrivals $input_pin] clk slow]
+  set input_arrival [expr {([dict get $input_sides max] + [dict get $input_sides min]) / 2 * 1e12}]
+  if {abs($input_arrival - $clock_mean) + 5.0 < $offset} {
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+    incr raised
+  }
+}
+puts [format "repair: %d of %d port registers later than %.0f ps after the mean %.1f ps moved up one tree level" \
+  $raised $late $port_skew_limit $clock_mean]
+
 set held {}
 foreach port [all_inputs] {
   set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
@@ -141,10 +192,45 @@ foreach net [$block getNets] {
 puts "repair: guides cleared on $cleared unchanged nets"
 
 # Route the changed nets
+# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did
+# not touch, as it did on a scan enable pin beside a new hold buffer. That net then loses its
+# wires too, gets new guides from an incremental global route, and the route runs again.
 set start [clock seconds]
-detailed_route -output_drc $::env(PNR_DIR)/reports/6_repair_drc.rpt \
-  -droute_end_iter $detailed_route_iterations -verbose 1
-puts "repair: routed after [expr {[clock seconds] - $start}] s"
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(PNR_DIR)/reports/6_repair_drc.rpt \
+      -droute_end_iter $detailed_route_iterations -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
+  if {$attempt == 3 || ![llength $pins]} {
+    puts "repair: ERROR detailed routing failed on attempt $attempt: $message"
+    exit 1
+  }
+  global_route -start_incremental
+  foreach {match inst_name pin_name} $pins {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "repair: no access point at $inst_name/$pin_name, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+}
+puts "repair: routed after [expr {[clock seconds] - $start}] s in $attempt attempts"
 check_antennas
 
 write_db $::env(PNR_DIR)/6_repair.odb
