@@ -169,32 +169,29 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "repair: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $touched] nets to route again"
+puts "repair: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/reports/6_repair_congestion.rpt
 global_connect
 
-# Keep guides only on the nets to route again
-# The detailed router routes every net that has guides. With the guides of the first route
-# still on all nets, it routed the whole layout again over the old wires and stood at 608,271
-# violations at 40% of its first pass.
-set cleared 0
+# Route every signal net again from its guides
+# Routing only the changed nets, with the guides of all other nets cleared, left 212
+# violations in run 14 that 64 passes did not remove: shorts between the changed nets and
+# wires of unchanged nets that run over the new cells' pins, and between clock nets that
+# gained registers. The router now routes the whole layout again from the global route's
+# guides, the unchanged nets' guides from the global routing stage.
+set rerouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "repair: guides cleared on $cleared unchanged nets"
+puts "repair: wires of $rerouted nets removed"
 
-# Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did
-# not touch, as it did on a scan enable pin beside a new hold buffer. That net then loses its
-# wires too, gets new guides from an incremental global route, and the route runs again.
+# Route
+# The router can stop on a pin without an access point (DRT-1231), as it did on a scan enable
+# pin beside a new hold buffer. That net then gets new guides from an incremental global
+# route, and the route runs again.
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -224,11 +221,6 @@ for {set attempt 1} {1} {incr attempt} {
     dict set touched [$net getName] $net
   }
   global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
-      $net clearGuides
-    }
-  }
 }
 puts "repair: routed after [expr {[clock seconds] - $start}] s in $attempt attempts"
 check_antennas

@@ -1,0 +1,509 @@
+# Functional ECO on the routed base
+
+set script_dir [file dirname [info script]]
+set flow_scripts $script_dir/../flow/scripts
+source $flow_scripts/settings.tcl
+source $flow_scripts/settings_route.tcl
+source $flow_scripts/load.tcl
+source $flow_scripts/corners.tcl
+source $script_dir/eco_netlist.tcl
+
+set eco_dir $::env(ECO_PNR_DIR)
+set change_limit $::env(ECO_CHANGE_LIMIT)
+file mkdir $eco_dir/reports
+
+# Read the base and take out the fill
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer $routing_adjustment
+puts "eco: read $::env(ECO_BASE_ODB), [llength [$block getInsts]] cells without fill"
+
+# Note each cell's master, place and status, and each net's pins
+proc layout_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
+  return [list $cells $pins]
+}
+lassign [layout_snapshot $block] base_cells base_pins
+
+# Start incremental global routing before any edit
+global_route -start_incremental
+
+# Read the patched netlist
+read_netlist $::env(ECO_NETLIST)
+puts "eco: read $::env(ECO_NETLIST), [dict size $netlist_cells] cells"
+
+# Sort the set-choice registers of each lane into new and kept ones
+set lane_pattern_netlist {^lane\[([0-9]+)\]\.u_lane\.u_set_choice\.}
+set new_registers {}
+set kept_registers {}
+dict for {cell fields} $netlist_cells {
+  if {![regexp $lane_pattern_netlist $cell -> lane] || ![netlist_leaf $cell]} {
+    continue
+  }
+  if {[$block findInst [database_name $cell]] eq "NULL"} {
+    dict lappend new_registers $lane $cell
+  } else {
+    dict lappend kept_registers $lane $cell
+  }
+}
+if {![dict size $new_registers]} {
+  puts "eco: ERROR the patched netlist has no new set-choice register"
+  exit 1
+}
+
+# Mark kept registers whose cone reaches a new register as changed
+set changed_registers {}
+set all_new [concat {*}[dict values $new_registers]]
+set cone_seen {}
+dict for {lane cells} $kept_registers {
+  foreach cell $cells {
+    if {[cone_reaches [dict get $netlist_cells $cell pins D] $all_new]} {
+      dict lappend changed_registers $lane $cell
+    }
+  }
+}
+set lanes [lsort -integer [dict keys $new_registers]]
+foreach lane $lanes {
+  puts "eco: lane $lane new [lmap cell [dict get $new_registers $lane] {regsub {.*u_set_choice\.} $cell ""}],\
+    changed [lmap cell [dict get $changed_registers $lane] {regsub {.*u_set_choice\.} $cell ""}]"
+}
+
+# Find each lane's state flops and their centre
+set state_flops {}
+set centres {}
+foreach lane $lanes {
+  set flops {}
+  foreach cell [dict get $kept_registers $lane] {
+    if {[regexp {\.u_set_choice\.state\[} $cell]} {
+      lappend flops [$block findInst [database_name $cell]]
+    }
+  }
+  if {![llength $flops]} {
+    puts "eco: ERROR lane $lane has no state flop in the base"
+    exit 1
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set state_flops $lane $flops
+  dict set centres $lane [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Give the state flop of a lane nearest its centre
+proc nearest_state_flop {lane} {
+  global state_flops centres
+  lassign [dict get $centres $lane] centre_x centre_y
+  set best ""
+  foreach flop [dict get $state_flops $lane] {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Create the new registers as scan flops on the clock leaf of the nearest state flop
+# They take the state flops' own master, so that they match the base's scan flops.
+set new_flops {}
+foreach lane $lanes {
+  set anchor [nearest_state_flop $lane]
+  set clock_net [[$anchor findITerm CLK] getNet]
+  set enable_net [[$anchor findITerm SE] getNet]
+  foreach cell [dict get $new_registers $lane] {
+    set name [database_name $cell]
+    if {[$block findNet $name] ne "NULL"} {
+      puts "eco: ERROR a net is already named $name"
+      exit 1
+    }
+    set flop [odb::dbInst_create $block [$anchor getMaster] $name]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm QN] connect [odb::dbNet_create $block [fresh_name net]]
+    dict lappend new_flops $lane $flop
+  }
+  puts "eco: lane $lane [llength [dict get $new_registers $lane]] new flops ([[$anchor getMaster] getName]) on\
+    [$clock_net getName] beside [$anchor getName]"
+}
+
+# Index the base's gates, so that cones reuse every gate that they share with it
+index_database_gates $block
+set mapped {}
+set reused {}
+set built_cells {}
+set tie_nets {}
+
+# Copy the cones of new and changed registers and connect their D pins
+set old_inputs {}
+foreach lane $lanes {
+  dict set old_inputs $lane {}
+  dict set reused $lane {}
+  foreach cell [concat [dict get $new_registers $lane] [dict get $changed_registers $lane]] {
+    set source [built_net [dict get $netlist_cells $cell pins D] $lane]
+    set pin [[$block findInst [database_name $cell]] findITerm D]
+    set old [$pin getNet]
+    if {$old eq $source} {
+      continue
+    }
+    if {$old ne "NULL"} {
+      $pin disconnect
+      dict lappend old_inputs $lane [$old getName]
+    }
+    $pin connect $source
+  }
+}
+
+# Sweep the base's gates that now drive nothing
+set swept {}
+foreach lane $lanes {
+  set swept_cells {}
+  foreach net [dict get $old_inputs $lane] {
+    sweep_net $net
+  }
+  dict set swept $lane [llength $swept_cells]
+  puts "eco: lane $lane swept [join $swept_cells {, }]"
+}
+
+# Connect the supplies of the new cells
+global_connect
+
+# Insert the new flops into the scan chain after the nearest state flop
+set chains {}
+set scan_successors {}
+set chain_file [open $::env(ECO_BASE_CHAINS)]
+while {[gets $chain_file line] >= 0} {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\S+)} $line -> chain position name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $chain_file
+foreach lane $lanes {
+  set anchor [nearest_state_flop $lane]
+  set found ""
+  dict for {chain order} $chains {
+    set position [lsearch -exact $order [$anchor getName]]
+    if {$position >= 0} {
+      set found $chain
+      break
+    }
+  }
+  if {$found eq ""} {
+    puts "eco: ERROR [$anchor getName] is on no scan chain"
+    exit 1
+  }
+  if {$position + 1 < [llength $order]} {
+    set successor [[$block findInst [lindex $order [expr {$position + 1}]]] findITerm SI]
+    lappend scan_successors "[[$successor getInst] getName]/SI"
+  } else {
+    set successor [[$block findInst scan_out_and_$found] findITerm A]
+  }
+
+  # Follow hold buffers back from the next scan input to the anchor's output
+  set anchor_output [[$anchor findITerm QN] getNet]
+  set pin $successor
+  while {[$pin getNet] ne $anchor_output} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![buffer_master [[$driver getMaster] getName]]} {
+      puts "eco: ERROR the scan path from [$anchor getName] passes more than buffers"
+      exit 1
+    }
+    set pin [$driver findITerm A]
+  }
+
+  # Chain the new flops between
+  set previous $anchor_output
+  set names {}
+  foreach flop [dict get $new_flops $lane] {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    lappend names [$flop getName]
+  }
+  $pin disconnect
+  $pin connect $previous
+  dict set chains $found [linsert $order [expr {$position + 1}] {*}$names]
+  puts "eco: lane $lane chain $found, [llength $names] flops after position $position ([$anchor getName])"
+}
+set chain_file [open $eco_dir/5_scan_chains.txt w]
+puts $chain_file "# chain position instance"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $chain_file "$chain $position $name"
+    incr position
+  }
+}
+close $chain_file
+puts "eco: wrote $eco_dir/5_scan_chains.txt"
+
+# Count added, removed, resized and moved cells against a snapshot
+proc count_changes {block before} {
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$x != $now_x || $y != $now_y} {
+      incr moved
+    }
+  }
+  set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+  return [list $added $removed $resized $moved]
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+proc legalize {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master x y status
+    if {$master eq [[$inst getMaster] getName] && $status ne "LOCKED" && $status ne "FIRM"} {
+      lappend locked $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# Place the new cells beside each lane's state flops
+foreach lane $lanes {
+  set cells [concat [dict get $new_flops $lane] [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]]
+  foreach inst $cells {
+    $inst setLocation {*}[dict get $centres $lane]
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize $block $base_cells
+
+# Stop before routing when the edit alone is over the change limit
+lassign [count_changes $block $base_cells] added removed resized moved
+set changes [expr {$added + $moved + $resized}]
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved by the edit and placement"
+if {$changes > $change_limit} {
+  puts "eco: ERROR $changes changed instances, over the limit of $change_limit"
+  exit 1
+}
+
+# Drop the wires of every net whose pins changed or whose cells changed or moved
+proc release_nets {block before_cells before_pins} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+      lassign [dict get $before_cells $name] master x y
+      lassign [$inst getLocation] now_x now_y
+      if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne $pins} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict keys $touched]
+}
+
+# Route every signal net again from its guides
+# Routing only the released nets, with the guides of all other nets cleared, left shorts
+# against the unchanged wires that run over new pins (212 violations after 64 passes in the
+# base's own repair, run 14). The router therefore routes the whole layout again, the
+# unchanged nets from the guides of the base's global route.
+proc remove_all_wires {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc route_released {block round} {
+  global eco_dir detailed_route_iterations routed_nets
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    remove_all_wires $block
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $eco_dir/reports/6_eco_drc_$round.rpt \
+        -droute_end_iter $detailed_route_iterations -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    puts "eco: round $round, attempt $attempt routed in [expr {[clock seconds] - $start}] s"
+    if {!$failed} {
+      set report [open $eco_dir/reports/6_eco_drc_$round.rpt]
+      set markers [regexp -all -line {^\s*violation type} [read $report]]
+      close $report
+      puts "eco: round $round left $markers routing violations"
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || ![llength $pins]} {
+      puts "eco: ERROR detailed routing failed: $message"
+      exit 1
+    }
+    global_route -start_incremental
+    foreach {match inst_name pin_name} $pins {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set net [$iterm getNet]
+      puts "eco: no access point for $inst_name/$pin_name, routing [$net getName] again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set routed_nets [$net getName] 1
+    }
+    global_route -end_incremental
+  }
+  puts "eco: ERROR detailed routing still stops after three attempts"
+  exit 1
+}
+
+set routed_nets {}
+foreach name [release_nets $block $base_cells $base_pins] {
+  dict set routed_nets $name 1
+}
+puts "eco: [dict size $routed_nets] nets changed, every signal net to route again"
+global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_congestion.rpt
+route_released $block 1
+check_antennas
+
+# Extract the routed layout, and time it at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/6_eco.spef
+read_spef -corner slow $eco_dir/6_eco.spef
+read_spef -corner fast $eco_dir/6_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Give the worst slack in ps into the ECO's flops and the scan inputs that follow them
+set eco_endpoints $scan_successors
+foreach lane $lanes {
+  foreach flop [dict get $new_flops $lane] {
+    lappend eco_endpoints [$flop getName]/D [$flop getName]/SI
+  }
+  foreach cell [dict get $changed_registers $lane] {
+    lappend eco_endpoints [database_name $cell]/D
+  }
+}
+proc eco_slack {delay} {
+  global eco_endpoints
+  set pins [lmap name $eco_endpoints {sta::find_pin $name}]
+  set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    puts "eco: ERROR no timed path into the ECO's flops"
+    exit 1
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+set setup_slack [eco_slack max]
+set hold_slack [eco_slack min]
+puts [format "eco: ECO flops setup %+.1f ps, hold %+.1f ps; design WNS %.1f ps, hold WNS %.1f ps from extraction" \
+  $setup_slack $hold_slack [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Repair only where the ECO's own paths fail
+# The repair is capped at what the change limit leaves, because repair_timing also works on
+# failing paths of the base that the ECO did not touch.
+set repaired {}
+if {$setup_slack < 0 || $hold_slack < 0} {
+  lassign [layout_snapshot $block] round_cells round_pins
+  lassign [count_changes $block $base_cells] added removed resized moved
+  set used [expr {$added + $resized + $moved}]
+  set percent [expr {max(0.0, 100.0 * ($change_limit - $used - 20) / [llength [$block getInsts]])}]
+  if {$percent <= 0} {
+    puts "eco: ERROR the ECO's paths need repair, and the change limit leaves no room for it"
+    exit 1
+  }
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap -repair_tns 0 -max_buffer_percent $percent
+    lappend repaired setup
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $percent
+    lappend repaired hold
+  }
+  legalize $block $round_cells
+  foreach name [release_nets $block $round_cells $round_pins] {
+    dict set routed_nets $name 1
+  }
+  global_route -end_incremental
+  global_connect
+  route_released $block 2
+  check_antennas
+}
+puts "eco: repair [expr {[llength $repaired] ? [join $repaired " and "] : "not needed"}]"
+
+# Count the changes against the base
+lassign [count_changes $block $base_cells] added removed resized moved
+foreach lane $lanes {
+  set gates [expr {[dict exists $built_cells $lane] ? [llength [dict get $built_cells $lane]] : 0}]
+  puts "eco: lane $lane [llength [dict get $new_flops $lane]] flops and $gates gates added, [dict get $swept $lane] gates swept,\
+    [dict size [dict get $reused $lane]] nets of the base's logic reused"
+}
+set changes [expr {$added + $moved + $resized}]
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $routed_nets] nets changed"
+puts "eco: $changes changed instances against the limit of $change_limit"
+if {$changes > $change_limit} {
+  puts "eco: ERROR $changes changed instances, over the limit of $change_limit"
+  exit 1
+}
+
+write_db $eco_dir/6_eco.odb
+puts "eco: wrote $eco_dir/6_eco.odb"

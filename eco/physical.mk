@@ -1,0 +1,82 @@
+# ECO stages on the routed base
+
+ECO_PNR_DIR ?= build/eco/pnr
+ECO_BASE_DIR ?= build/pnr
+ECO_BASE_ODB ?= $(ECO_BASE_DIR)/6_final.odb
+ECO_BASE_CHAINS ?= $(firstword $(wildcard $(ECO_BASE_DIR)/5_scan_chains.txt) $(ECO_BASE_DIR)/scan_chains.txt)
+ECO_NETLIST ?= build/eco/flow/results/crm/1_synth.v
+ECO_SDC ?= constraints/crm_func.sdc
+ECO_CHANGE_LIMIT ?= 300
+ECO_THREADS ?= 4
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl \
+  $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
+
+ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
+  ECO_NETLIST=$(ECO_NETLIST) ECO_SDC=$(ECO_SDC) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT)
+ECO_PNR_RUN = $(ECO_PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS)
+
+# Run one ECO stage, keep its log and show its own progress lines
+define eco_pnr_stage
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	@echo "eco-pnr: $(1)"
+	@status=0; $(ECO_PNR_RUN) eco/$(1).tcl > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	  grep -E '^[a-z_]+: ' $(ECO_PNR_DIR)/logs/$(2).log || true; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(ECO_PNR_DIR)/logs/$(2).log; exit $$status; fi
+endef
+
+.PHONY: eco-pnr eco-final eco-gds eco-layout eco-pnr-fault
+
+eco-pnr: $(ECO_PNR_DIR)/6_eco.odb
+eco-final: $(ECO_PNR_DIR)/6_final.odb
+eco-gds: $(ECO_PNR_DIR)/6_final.gds
+eco-layout: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
+
+# Edit, place, repair and route the changes
+# The router's passes and its final count come from its own lines in the log.
+$(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
+	$(call eco_pnr_stage,eco,6_eco)
+	@awk '/Start [0-9]+(st|nd|rd|th) (optimization|stubborn tiles) iteration/ { passes++ } \
+	  /Number of violations = / { count = $$NF; sub(/\.$$/, "", count) } \
+	  END { printf "eco-pnr: %d detailed routing passes, %s violations after the last\n", passes, count }' \
+	  $(ECO_PNR_DIR)/logs/6_eco.log
+
+# Fill, write the outputs and time them from extraction
+$(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/6_eco.odb eco/eco_final.tcl
+	$(call eco_pnr_stage,eco_final,6_final)
+
+$(ECO_PNR_DIR)/5_scan_chains.txt: $(ECO_PNR_DIR)/6_eco.odb
+$(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/6_final.spef: $(ECO_PNR_DIR)/6_final.odb
+
+# Stream the GDS as the base does, with its own technology file beside the DEF
+$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb
+	@echo "eco-pnr: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(ECO_PNR_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_PNR_DIR) > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crm -rd in_def=$(ECO_PNR_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_PNR_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_PNR_DIR)/logs/6_gds.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(ECO_PNR_DIR)/logs/6_gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(ECO_PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
+	@ls -l $@
+
+# Show that the stage stops on a netlist master that the database lacks and on the change limit
+ECO_FAULT_DIR := $(ECO_PNR_DIR)/faults
+
+eco-pnr-fault: $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_PNR_SCRIPTS)
+	@mkdir -p $(ECO_FAULT_DIR)/master $(ECO_FAULT_DIR)/limit
+	@echo "fault: the history flop of lane 0 has a master that the database lacks"
+	@sed -E '/u_set_choice\.h\$$_/ s/^  DFFHQN[^ ]*/  DFFHQNx9_ASAP7_75t_L/' $(ECO_NETLIST) > $(ECO_FAULT_DIR)/master/1_synth.v
+	@status=0; $(ECO_PNR_ENV) ECO_PNR_DIR=$(ECO_FAULT_DIR)/master ECO_NETLIST=$(ECO_FAULT_DIR)/master/1_synth.v \
+	  $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_FAULT_DIR)/master/6_eco.log 2>&1 || status=$$?; \
+	  grep -E '^eco: ERROR' $(ECO_FAULT_DIR)/master/6_eco.log || true; \
+	  if [ $$status -eq 0 ] || ! grep -q 'DFFHQNx9_ASAP7_75t_L, which the database lacks' $(ECO_FAULT_DIR)/master/6_eco.log; then \
+	    echo "fault: the stage did not stop on the missing master"; exit 1; fi
+	@echo "fault: a change limit of one instance"
+	@status=0; $(ECO_PNR_ENV) ECO_PNR_DIR=$(ECO_FAULT_DIR)/limit ECO_CHANGE_LIMIT=1 \
+	  $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_FAULT_DIR)/limit/6_eco.log 2>&1 || status=$$?; \
+	  grep -E '^eco: ERROR' $(ECO_FAULT_DIR)/limit/6_eco.log || true; \
+	  if [ $$status -eq 0 ] || ! grep -q 'over the limit of 1$$' $(ECO_FAULT_DIR)/limit/6_eco.log; then \
+	    echo "fault: the stage did not stop on the change limit"; exit 1; fi
+	@echo "fault: the stage stopped on both broken inputs"
