@@ -28,8 +28,8 @@ Database            Contents
                     arrival (``5_scan_chains.txt``), setup and hold repair
 ``5_grt.odb``       Global routing, repair on the routed estimate
 ``6_route.odb``     Detailed routing
-``6_repair.odb``    Repair on the extracted layout (``6_route.spef``), changed nets
-                    routed again
+``6_repair.odb``    Repair on the extracted layout (``6_route.spef``), layout routed
+                    again from the guides
 ``6_final.odb``     Filler in every gap, with ``6_final.def``, ``6_final.v`` and
                     ``6_final.spef``, and ``6_final.gds`` streamed from the DEF
 =================== ============================================================

@@ -11,9 +11,9 @@ are delivered, the base and the ECO revision, with the same outline, pins,
 clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
-SDC, all built by the project's Makefile. The block has not passed sign-off,
-and the ECO revision has not been built yet. The open items are listed in
-``signoff/pending``.
+SDC, all built by the project's Makefile. The base's figures below come from
+run 14 and the ECO revision's from run 15 (``runs/``). Neither revision has
+passed sign-off. The open items are listed in ``signoff/pending``.
 
 Clocks
 ------
@@ -27,9 +27,10 @@ Clock        Edge    ``func``          ``shift``    Notes
 
 The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
-insertion delay of each clock is in the Liberty views. In run 10 the mean
-arrival at the registers of ``clk`` was 372.7 ps at SS and 234.0 ps at FF,
-and that of ``ring_clk`` 135.0 ps and 80.1 ps.
+insertion delay of each clock is in the Liberty views. In run 14 the mean
+arrival at the registers of ``clk`` was 379.6 ps at SS and 238.6 ps at FF,
+and that of ``ring_clk`` 132.5 ps and 77.6 ps. The ECO keeps the clock tree,
+so the ECO revision's arrivals differ only by the wires that it routed again.
 
 ============================== ============ ======================================================
 Ports                          Budget       Meaning for the neighbour
@@ -102,15 +103,19 @@ The specification's static IR-drop limit is 2% per rail, 14 mV at the typical
 corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
-0.3 mW while idle. Sign-off measured 59.85 mW at the sustained workload in
-run 10, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
+0.3 mW while idle. Sign-off measured 59.94 mW at the sustained workload in
+run 14, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
 from the bump points that the specification describes.
 
 Scan
 ----
 
 The block has eight scan chains, shifted at 100 MHz with ``scan_en`` and
-``scan_mode`` high. ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south
+``scan_mode`` high. The base's chains hold 1,205 flops each in lanes 0 to 2
+(chains 0 to 5), 156 in the common core logic and 243 in the ring domain. The
+ECO revision adds its two new flops of each lane to one of that lane's
+chains, after a ``state`` flop, so chains 0, 2 and 4 hold 1,207 flops there.
+The order of each revision is in its ``5_scan_chains.txt``. ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the south
 edge. Each chain inverts, because the ASAP7 scan flop has only a QN output.
 ``scan_out`` is 0 while ``scan_en`` is low, and in functional operation
 ``scan_en`` and ``scan_mode`` must be held at 0.
@@ -139,7 +144,9 @@ revisions have the same pins, because the ECO keeps the pins and their order.
 Views
 -----
 
-``make views`` writes the base revision's views to ``build/views/``.
+``make views`` writes the base revision's views to ``build/views/``, and
+``make signoff-eco`` writes the ECO revision's to ``build/eco/views/`` with
+the same names.
 
 =================== ===========================================================================
 File                Contents

@@ -396,13 +396,16 @@ estimate and missed it after extraction. Detailed routing runs to 64 passes.
 
 A repair stage then works on the routed layout. It extracts the layout in a
 session of its own, because extraction drops the router's patches from the
-wires in memory. It reads the parasitics into both corners, repairs slew,
-load, setup and hold with margins of 10%, 10% and 3 ps, and legalizes with
-every unchanged cell locked, so that only new and resized cells move. The
-wires of every net whose pins changed or moved are removed, and the guides
-of all other nets are cleared, because the detailed router routes every net
-that has guides. The router then routes the changed nets alone, next to the
-wires that stay. Filler cells of the three Vt flavors fill
+wires in memory. It reads the parasitics into both corners and moves each
+register on a port path that arrives more than 30 ps after the mean clock
+arrival to the net above its leaf buffer. It then repairs slew, load, setup
+and hold with margins of 10%, 10% and 3 ps, and legalizes with every
+unchanged cell locked, so that only new and resized cells move. The changed
+nets get new guides from an incremental global route. Every signal wire is
+then removed and the layout is routed again from the guides, because a route
+of the changed nets alone, next to the wires that stay, left shorts that the
+router could not remove (run 14). A pin without an access point makes the
+stage route its net globally again and retry. Filler cells of the three Vt flavors fill
 every gap, because each row piece takes the implant of its cells. The GDS is
 streamed by KLayout with the platform's technology file, and the SRAMs stay
 empty cells because the platform has no layout for them.
@@ -510,6 +513,27 @@ About 7,500 of the cells are scan flops. If the first synthesis lands far
 from 48,000 placed cells, ``NUM_SETS`` is set to the value that comes
 nearest, and the planned size is corrected if 8 sets still fall short. SLVT
 is at most 25% of the cells. Flops and the clock tree are LVT.
+
+The first synthesis at six sets, the fewest that the requirements allow,
+gave 51,247 cells, against about 37,500 in the table above, and the placed
+design holds more buffers than planned. The estimate of about 48,000 placed
+cells cannot be reached without dropping function, so the planned size is
+corrected to the measured figures of run 14:
+
+=============================== ================== ======================
+Part                            First estimate     Corrected plan
+=============================== ================== ======================
+Synthesized                     about 37,500       51,247
+Buffers of placement repair     in the clock tree  about 1,100
+Clock tree                      about 5,000 to     about 1,000
+                                8,000 with repair
+Hold buffers                    about 4,200        about 4,300
+Buffers of routing repair                          about 900
+Placed                          about 48,000       about 58,000 (57,879)
+=============================== ================== ======================
+
+Sign-off counts 48,735 cells without buffers and ties in run 14's layout,
+close to the first estimate. The buffers make up the difference.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -970,6 +994,16 @@ of ``h``, which depends on the S7 decision of the previous pixel. In run 10
 that decision is ready about 420 ps after the clock edge in lane 0, and the
 limit adder and compares behind it take about 490 ps, more than the 817 ps
 that the period leaves together.
+
+The first layout of the ECO (run 15) does not close this form. The edit
+added 284 cells, more than the 252 planned, because the changed ``state``
+and ``h`` cones brought 38 cells that the base's gates did not match. Routed
+and extracted, the compare into ``stay2_s7`` missed setup at SS by 237.8 ps,
+against the 246.7 ps of slack that the unwired estimate gave. The form fits
+the limit by count, but it does not yet meet timing once placed, and the 16
+instances that the edit leaves cannot repair it. Placing the compare beside
+the cost and minimum registers that feed it, and starting it earlier in S6,
+are the next steps.
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.

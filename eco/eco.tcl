@@ -312,6 +312,40 @@ foreach lane $lanes {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Pull each new cell toward the cells it connects to
+# Left at the centre of the state flops, the compare missed setup by 237.8 ps in run 15,
+# because its inputs come from the cost and minimum registers. Ten rounds move each new cell
+# to the mean place of the cells on its nets, new cells included, before legalization.
+set new_cells {}
+foreach lane $lanes {
+  lappend new_cells {*}[dict get $new_flops $lane] {*}[expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]
+}
+for {set round 0} {$round < 10} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          lassign [$other_inst getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
 legalize $block $base_cells
 
 # Stop before routing when the edit alone is over the change limit
@@ -423,9 +457,17 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_con
 route_released $block 1
 check_antennas
 
-# Extract the routed layout, and time it at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/6_eco.spef
+# Extract the routed layout in a session of its own, and time it at both corners
+# Extraction drops the router's patches from the wires in memory, so this session writes its
+# database first and lets another session extract it.
+write_db $eco_dir/6_eco.odb
+set extract_script [file join $eco_dir extract_eco.tcl]
+set file [open $extract_script w]
+puts $file "read_db $eco_dir/6_eco.odb"
+puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $file "write_spef $eco_dir/6_eco.spef"
+close $file
+exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 read_spef -corner slow $eco_dir/6_eco.spef
 read_spef -corner fast $eco_dir/6_eco.spef
 set ::clock_tree_built 1

@@ -16,6 +16,17 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+# Rename nets that carry a port's name without being on that port, as the base's final stage does
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    $net rename "[string map {[ _ ] ""} [$port getName]]_internal"
+    incr renamed
+  }
+}
+puts "eco_final: $renamed nets named like a port they are not on renamed"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
@@ -39,9 +50,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/
 puts [format "eco_final: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps from extraction" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-set loop_script $script_dir/../scripts/loop_slack.tcl
-if {[file exists $loop_script]} {
-  source $loop_script
-} else {
-  puts "eco_final: loop slack not measured, $loop_script is missing"
-}
+source $script_dir/../scripts/clock_report.tcl
+source $script_dir/../scripts/loop_slack.tcl

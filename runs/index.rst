@@ -21,9 +21,17 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 9   routed, filled, GDS; full sign-off  a6d5c8c -1.4       -1.4      -12.7  0        0     7,647.5       Run 9: the first routed layout and its sign-off run
 9b  Verilog checks on a renamed copy    a6d5c8c n/a        n/a       n/a    n/a      n/a   7,647.5       Run 9: the first routed layout and its sign-off run
 10  routed, filled, GDS; full sign-off  93ef71d -77.1      -461.5    -15.2  0        0     7,811.1       Run 10: the full pass with the fixes of run 9
+11  repair on run 10's routed layout    23faf4b +6.5 est.  0.0 est.  +3.1   n/a      165   not measured  Run 11: repair on run 10's routed layout
+12  placement and tree, fanout 16, HB   9ab7f0c -439.8     -130844.5 +14.6  n/a      n/a   7,470.6 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
+13  tree with scan order, global route  9ab7f0c -49.2 grt  -415.0    -0.2   0        n/a   7,341.8 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
+14  routed, repaired, GDS; sign-off     f29786d +10.1      0.0       -10.9  0        0     7,764.3       Run 14: closure pass with scan order, port buffers and repair on the routed layout
+15  ECO on run 14's layout, stopped    f29786d -237.8     not meas. -10.5  n/a      0     not measured  Run 15: the ECO on run 14's layout
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
-From run 8 on, clocks are propagated. Run 8's figures use placement parasitics with clock
+Run 11's figures are the repair's own estimate before routing, and its DRC column is the
+router's count after its first pass (the process was stopped). Runs 12 and 13 stopped
+before detailed routing: their WNS is that of the tree stage (run 12) and of global routing
+(run 13, marked grt), and their area is that of placement. From run 8 on, clocks are propagated. Run 8's figures use placement parasitics with clock
 wires on M5, and from run 9 on the timing is sign-off's, from extracted parasitics at SS
 (hold at the worst corner). DRC is the router's violation count, and the area is sign-off's
 ``cell_area_um2``.

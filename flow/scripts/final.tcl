@@ -14,6 +14,20 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+# Rename nets that carry a port's name without being on that port
+# Placement buffers the scan outputs by moving each port onto a new net, and the old net kept
+# the port's name. The netlist writer then joins the two, and sign-off found 8 loops and 8 nets
+# with fighting drivers on scan_out in run 14.
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    $net rename "[string map {[ _ ] ""} [$port getName]]_internal"
+    incr renamed
+  }
+}
+puts "final: $renamed nets named like a port they are not on renamed"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $::env(PNR_DIR)/6_final.odb
 write_def $::env(PNR_DIR)/6_final.def

@@ -5,12 +5,14 @@ laser-projector DLP controller. Its three lanes, one per color, each take one
 12-bit pixel per cycle at 1,188 MHz and return a 24-subfield bit pattern to
 the bit-plane formatter 14 cycles later. Tables and settings load through a
 daisy-chained register ring on its own 100 MHz clock. The block is flat, in
-ASAP7, with 18 SRAM macros and 58,739 placed cells on an L-shaped outline
-whose notch holds the formatter's buffer.
+ASAP7, with 18 SRAM macros and 57,879 placed cells on an L-shaped outline
+whose notch holds the formatter's buffer. It comes in two revisions: the base,
+and an ECO revision in which the switching penalty doubles when the previous
+pixel itself changed set.
 
 ![Routed layout of crm](runs/img/layout.png)
 
-The picture shows run 10's routed layout, drawn by `flow/scripts/picture.tcl`
+The picture shows run 14's routed layout, drawn by `flow/scripts/picture.tcl`
 (`make pnr-pictures`). SRAMs are grey-blue and the notch is dark grey. Lanes
 0, 1 and 2 are red, green and blue: named registers in a light shade,
 candidate and set-choice logic in a dark one. The ring station is purple,
@@ -18,28 +20,33 @@ other cells orange, filler and taps are left out, and the candidate regions
 of the floorplan are pale yellow. The congestion map of the same run's global
 route is `runs/img/congestion.png`.
 
-The design is not signed off. Run 10 took it from RTL to a routed, filled
-layout and GDS at full size, and `signoff run signoff/crm.toml` ran in full on
-it. It ended in SIGNOFF FAIL with 25 checks passed and three failed: slack
-(setup -77.1 ps at SS on one table-port read path, hold -15.2 ps on scan
-inputs), clocks (port register skew 45.7 ps against 42.1 ps) and electrical
-(44 pins over the slew limit on the same read path, six scan outputs without
-a buffer). Each stands in `signoff/pending` with its figure and cause, and a
-repeat of the full run on the same layout with that list ended in SIGNOFF
-OPEN, with 26 checks passed. The project's own checks all passed on the same
-layout. The flow has no repair
-on the routed layout yet, which is the next step for these misses, and the
-ECO revision has not been built.
+The design is not signed off, and no release has been made.
+
+Run 14 (flow at commit f29786d) routed the base at full size with the new repair on the
+routed layout. `signoff run signoff/crm.toml --record` ended in SIGNOFF FAIL with 25 checks
+passed, among them setup (+10.1 ps at SS), DRC, LVS, routing, equivalence, RTL and gate
+simulation, crossings, power (59.94 mW), IR drop (1.84%), mutants and coverage. Hold
+(-10.9 ps at FF on 10 endpoints), port register skew (64.0 ps at FF against 42.1 ps) and
+clock pin slew (259.9 ps at TT on 41 pins of lane 0's output registers) failed, and
+electrical failed only because run 10's pending rows for data slew and port buffers no
+longer matched a miss. The pending list now holds the three open checks with their figures
+and causes. The skew and slew misses come from a port-register move of the repair stage,
+which made them worse and must be bounded by distance.
+
+The ECO revision's logic is built and proved, and its bench passes with mutants. Its
+hand-mapped form plans 84 changed instances a lane. Its layout is not finished. Run 15
+added 284 cells and routed clean, but the new compare missed setup at SS by 237.8 ps, and
+the run stopped before it wrote a database.
 
 ## RTL freeze
 
 The RTL is frozen. Later changes need a reason from a report, a review
 finding or a failing test. The outline below is fixed from the frozen
-netlist at 52% utilization over the L and can join the locked limits.
+netlist at 52% utilization over the L, and the locked limits hold it as a goal.
 
 | Quantity | Value |
 |---|---|
-| Synthesized standard cells | 51,247 cells, 6,474.6 um2 (run 5's netlist, rebuilt unchanged in run 10) |
+| Synthesized standard cells | 51,247 cells, 6,474.6 um2 (run 5's netlist, used unchanged in runs 10 and 14) |
 | Scan growth (SDFH against DFFHQN) | 556.2 um2 over 7,629 flops |
 | Macros | 18, 19,020.7 um2 |
 | Bounding box (die) | 295.65 x 197.10 um |
@@ -52,25 +59,28 @@ Timing is sign-off's, from extracted parasitics with propagated clocks and
 5% derates, at SS, 0.63 V, 100 C for setup and at the worst of SS, TT and FF
 for hold. Each run has a record under `runs/`, listed in its index.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | -77.1 ps at SS (16 endpoints, one read path of lane 0's table port); +120.7 ps at TT, +230.7 ps at FF | run 10, 93ef71d |
-| Hold | met at SS and FF, 10 ps uncertainty | -15.2 ps at SS, -9.3 ps at FF (13 and 26 endpoints, scan inputs) | run 10, 93ef71d |
-| Ring clock | 100 MHz, 200 ps setup uncertainty | no failing endpoint on `ring_clk` | run 10, 93ef71d |
-| Scan shift | 100 MHz | setup +278.6 ps at SS; hold as above | run 10, 93ef71d |
-| Pixel input, output and ring port budgets | 330 ps, 380 ps, 5 ns | in the SDC from the mean clock arrival; sdc check passed | run 10, 93ef71d |
-| Port register skew (sign-off's bar) | within 5% of the period of the mean | 45.7 ps against 42.1 ps (2 of 221 registers) | run 10, 93ef71d |
-| Clock pin slew at TT (sign-off's bar) | at most 60 ps | 53.8 ps | run 10, 93ef71d |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s (bench workload run) | run 10, 93ef71d |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | run 10, 93ef71d |
-| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | proof, 4c9593b |
-| Recurrence setup slack in the base | at least 150 ps | +362.5 ps, worst lane, placed with ideal clocks; not measured on the routed layout | run 7, 61905dc |
-| SLVT cells | at most 25% | 6.9% of 58,739 cells | run 10, 93ef71d |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV), fed at bump points; power 59.85 mW, SRAMs counted at 2.5 mW | run 10, 93ef71d |
-| DRC, LVS, routing | clean | DRC and LVS passed; 0 router violations; 0 global-route overflow | run 10, 93ef71d |
-| Placed cells | about 48,000 | 58,739, with 5,707 hold buffers and the clock tree | run 10, 93ef71d |
-| Utilization over the L | 52% at the start | 52.0% for the synthesized logic and macros; 53.5% in the routed layout | run 10, 93ef71d |
-| ECO size | at most 300 instances | not yet built | |
+| Target | Specification | Base | ECO revision | Run, commit |
+|---|---|---|---|---|
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +10.1 ps at SS, +164.8 ps at TT, +229.8 ps at FF | -237.8 ps at SS on the new compare (layout not written) | run 14, f29786d; ECO run 15, f29786d |
+| Hold | met at SS and FF, 10 ps uncertainty | -3.8 ps at SS, -2.0 ps at TT, -10.9 ps at FF (1, 2 and 10 endpoints) | -10.5 ps, before repair | run 14, f29786d; ECO run 15, f29786d |
+| Scan shift | 100 MHz | setup +273.1 ps at SS, hold as above | not measured | run 14, f29786d |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC | run 14, f29786d |
+| Port register skew | within 5% of the period of the mean | 44.0 ps at SS, 64.0 ps at FF against 42.1 ps | not measured | run 14, f29786d |
+| Clock pin slew at TT | at most 60 ps | 259.9 ps on 41 pins of lane 0's output registers | not measured | run 14, f29786d |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 14, f29786d; ECO bench ae8a117 |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | run 10, 93ef71d |
+| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof`, ae8a117 |
+| Recurrence setup slack | at least 150 ps kept in the base | +318.3, +369.2, +411.4 ps in lanes 0, 1, 2 at SS | not measured | run 14, f29786d |
+| SLVT cells | at most 25% | 7.1% of 57,879 cells | not measured | run 14 |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.94 mW, SRAMs at 2.5 mW | not measured | run 14, f29786d |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 router violations; GDS not written | run 14, f29786d |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline | run 14, f29786d |
+| Placed cells | about 48,000, corrected to about 58,000 | 57,879 (48,735 without buffers and ties), 4,337 hold buffers | 52,040 synthesized (793 more than the base) | run 14, f29786d |
+| ECO size | at most 300 instances added, moved or resized | n/a | 284 added by the edit (84 a lane planned), before repair | run 15, f29786d |
+
+The estimate of about 48,000 placed cells is the requirements'. The specification corrects
+it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
+synthesize to 51,247 cells (section Cells of the specification).
 
 ## Documents
 
@@ -93,7 +103,8 @@ You need the following tools installed:
 - Verilator, for the testbench and the bench figures
 - Icarus Verilog, for the four-state run and the scan shift simulation
 - SBY with Z3, for the proof of the recurrence
-- jq, to read `design.json` in the bench figures script
+- jq, to read `design.json` in the bench figures and four-state scripts
+- GNU patch, to apply the ECO's patches to a copy of the sources
 - Python docutils, for the documents
 
 ## Running
@@ -102,30 +113,43 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage`, the flow
-through placement, the floorplan check and `signoff run signoff/crm.toml
---early`. `make signoff` rebuilds everything from a clean checkout to GDS
-and the hand-off views, runs `signoff run signoff/crm.toml` in full and then
-every own check, and fails if any of them failed. It takes about two hours
-on 8 threads. Each step can also be run alone:
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the base,
+the ECO revision's bench and coverage through `signoff run --only` on its
+patched copy, the flow through placement, the floorplan check and `signoff run
+signoff/crm.toml --early`. `make signoff` rebuilds everything from a clean
+checkout: the base to GDS and its hand-off views, then the ECO revision on the
+base's final database, with its own views. It runs `signoff run` on
+`signoff/crm.toml` and `signoff/crm_eco.toml` and every own check on both
+layouts, and fails if any of them failed. It takes about four hours on 8
+threads. Each step can also be run alone:
 
 | Command | What it does |
 |---|---|
 | `make bench` | runs the testbench, mutants and coverage through `signoff run --only` |
-| `make proof` | proves the restructured recurrence equal to its direct form |
+| `make proof` | proves the restructured recurrence of both revisions equal to their direct forms |
 | `make place` | runs the flow through placement |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan, scan, port buffer and ECO room targets |
 | `make early` | runs `signoff run signoff/crm.toml --early` on the placed design |
 | `make pnr-gds` | runs the flow to the filled layout and its GDS (`build/pnr/6_final.*`) |
 | `make views` | writes the hand-off views to `build/views/` |
+| `make pin-order` | writes the formatter pin order table `doc/pin_order.rst` from the final layout |
+| `make check-pin-order` | compares a layout's formatter pin order with that table |
 | `make pnr-pictures` | draws the routed layout and the congestion map |
+| `make hold-classes` | counts the hold buffers of the final layout by path class |
 | `make check-scan-shift` | shifts all eight scan chains of the final netlist in Icarus |
 | `make check-four-state` | runs the RTL from an all-X start in Icarus and checks the control outputs |
 | `make check-bench-figures` | checks the bench's latency and throughput |
 | `make check-vt` | checks the SLVT share of the final layout |
 | `make check-utilization` | measures utilization over the L |
-| `make clock-report` | prints the clock latency, port register skew and hold buffer count |
-| `make signoff` | all of the above on a fresh build, and the full sign-off |
+| `make clock-report` | prints the clock latency, port register skew, hold buffer count and set-choice loop slack |
+| `make eco-src` | applies the patches of `eco/` to a copy of the sources under `build/eco/src` |
+| `make eco-bench` | runs the ECO revision's bench, mutants and coverage through `signoff run --only` |
+| `make eco-proof` | proves the ECO's restructured form and shows three broken copies failing |
+| `make eco-size` | maps the ECO logic and counts its cells per lane |
+| `make eco-synth` | synthesizes the patched RTL (`build/eco/flow/results/crm/1_synth.v`) |
+| `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`) |
+| `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` |
+| `make signoff` | both revisions on a fresh build, and the full sign-off |
 
 Each own check has a `-fault` target that runs it on a broken input and
 passes only when the check fails there.
