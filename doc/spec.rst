@@ -442,8 +442,10 @@ splits, so that no split delays a moved register again.
 Each scan chain is then ordered by clock arrival. It keeps its flops, its
 first net and its last flop, and runs through its leaves from the latest
 arrival to the earliest, nearest neighbour first inside a leaf. Every hop
-between leaves then goes to an equal or earlier clock, so shift paths need
-no hold buffers. Shift setup has the 10 ns period of ``shift``.
+between leaves then goes to an equal or earlier clock and needs no hold
+buffer. A hop inside a leaf can still need one where the capturing flop lies
+further down the leaf's wire, and run 14 kept 2,972 such buffers of its
+4,337. Shift setup has the 10 ns period of ``shift``.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean arrival at the registers, and setup and hold are repaired
