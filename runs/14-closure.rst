@@ -105,7 +105,9 @@ goals                 PASS    die area 58,272.6 um2, peak 1,188.1 Mpixel/s
 
 The verdict was SIGNOFF FAIL, with 25 checks passed, because the pending list still held
 run 10's rows for setup, data slew and port buffers, which sign-off reports as rows to
-remove.
+remove. With those rows taken out and the three open checks listed,
+``signoff run signoff/crm.toml --only slack,clocks,electrical`` on the same layout gave
+electrical PASS, slack OPEN and clocks OPEN. The other checks were not run again.
 
 Setup, slew of the data nets and the port buffers now pass, and their rows left the
 pending list. Three checks stay open:

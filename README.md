@@ -30,7 +30,8 @@ simulation, crossings, power (59.94 mW), IR drop (1.84%), mutants and coverage. 
 clock pin slew (259.9 ps at TT on 41 pins of lane 0's output registers) failed, and
 electrical failed only because run 10's pending rows for data slew and port buffers no
 longer matched a miss. The pending list now holds the three open checks with their figures
-and causes. The skew and slew misses come from a port-register move of the repair stage,
+and causes, and a repeat of slack, clocks and electrical on the same layout gave OPEN, OPEN
+and PASS. The skew and slew misses come from a port-register move of the repair stage,
 which made them worse and must be bounded by distance.
 
 The ECO revision's logic is built and proved, and its bench passes with mutants. Its
