@@ -1003,9 +1003,10 @@ and ``h`` cones brought 38 cells that the base's gates did not match. Routed
 and extracted, the compare into ``stay2_s7`` missed setup at SS by 237.8 ps,
 against the 246.7 ps of slack that the unwired estimate gave. The form fits
 the limit by count, but it does not yet meet timing once placed, and the 16
-instances that the edit leaves cannot repair it. Placing the compare beside
-the cost and minimum registers that feed it, and starting it earlier in S6,
-are the next steps.
+instances that the edit leaves cannot repair it. Run 16 moved each new cell
+toward the cells on its nets and missed by 269.2 ps, so the compare itself is
+too slow with its wires. A faster carry-out, or a form that starts the
+compare earlier in S6, is the next step.
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.

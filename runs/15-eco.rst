@@ -1,5 +1,5 @@
-Run 15: the ECO on run 14's layout
-===================================
+Runs 15 and 16: the ECO on run 14's layout
+===========================================
 
 Run 15 ran the ECO stage (``eco/eco.tcl`` of commit f29786d, ``make eco-layout``) on run 14's
 final database, with the patched netlist of ``make eco-synth`` (52,040 cells, the select and
@@ -43,11 +43,30 @@ script as it runs it, so the run stopped at the edited lines::
 The 46 minutes of routing were lost, and no ECO layout, views or sign-off run exist for this
 revision. The committed ``eco/eco.tcl`` has the change and has not run since.
 
+Run 16: extraction apart, cells pulled toward their nets
+--------------------------------------------------------
+
+Run 16 ran the committed stage of commit 7dedaa0, which writes its database before it
+extracts and lets another session extract it, and which moves each new cell ten times to the
+mean place of the cells on its nets before legalization. The edit again added 284 cells, the
+full route took 2,176 s and eight passes (13,861, 1,724, 1,105, 36, 3, 2, 2 and 0 violations),
+and the compare was slower, not faster::
+
+    eco: ECO flops setup -269.2 ps, hold +18.4 ps; design WNS -269.2 ps, hold WNS -11.2 ps from extraction
+    eco: ERROR the ECO's paths need repair, and the change limit leaves no room for it
+
+Moving the cells toward their inputs did not help, so the miss lies in the compare itself
+(the carry-save row and the carry chain behind the select) with its wires, rather than in
+where its cells sit. The stage stopped as it should on the change limit, and make removed
+the database that it had written, because the Makefile deletes a failed target. The worst
+path was therefore not reported.
+
 What follows
 ------------
 
-- The compare must be placed beside the cost and minimum registers, or the S6 stage of the
-  ECO form must start earlier, before the ECO can meet timing within the limit. The count
-  also leaves only 16 instances for any repair.
-- The stage must run once with the extraction in its own session, then ``eco_final``,
-  ``make signoff-eco`` and the own checks on the ECO layout.
+- The compare of the ECO form is about 250 ps too slow once routed. A faster carry-out
+  structure, or a form that starts the compare earlier in S6, is needed before the ECO can
+  meet timing within the limit. The count also leaves only 16 instances for any repair.
+- The stage should keep its database when it stops on the limit, so that the failing path
+  can be read.
+- ``eco_final``, ``make signoff-eco`` and the own checks have not run on an ECO layout.

@@ -25,7 +25,8 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 12  placement and tree, fanout 16, HB   9ab7f0c -439.8     -130844.5 +14.6  n/a      n/a   7,470.6 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
 13  tree with scan order, global route  9ab7f0c -49.2 grt  -415.0    -0.2   0        n/a   7,341.8 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
 14  routed, repaired, GDS; sign-off     f29786d +10.1      0.0       -10.9  0        0     7,764.3       Run 14: closure pass with scan order, port buffers and repair on the routed layout
-15  ECO on run 14's layout, stopped    f29786d -237.8     not meas. -10.5  n/a      0     not measured  Run 15: the ECO on run 14's layout
+15  ECO on run 14's layout, stopped    f29786d -237.8     not meas. -10.5  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
+16  ECO again, cells toward their nets  7dedaa0 -269.2     not meas. -11.2  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the

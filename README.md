@@ -35,9 +35,10 @@ and PASS. The skew and slew misses come from a port-register move of the repair 
 which made them worse and must be bounded by distance.
 
 The ECO revision's logic is built and proved, and its bench passes with mutants. Its
-hand-mapped form plans 84 changed instances a lane. Its layout is not finished. Run 15
-added 284 cells and routed clean, but the new compare missed setup at SS by 237.8 ps, and
-the run stopped before it wrote a database.
+hand-mapped form plans 84 changed instances a lane. Its layout is not finished. Runs 15
+and 16 added 284 cells and routed clean, but the new compare missed setup at SS by 237.8 ps
+and 269.2 ps, with only 16 instances left under the limit for repair, and neither run kept
+a database.
 
 ## RTL freeze
 
@@ -62,7 +63,7 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +10.1 ps at SS, +164.8 ps at TT, +229.8 ps at FF | -237.8 ps at SS on the new compare (layout not written) | run 14, f29786d; ECO run 15, f29786d |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +10.1 ps at SS, +164.8 ps at TT, +229.8 ps at FF | -237.8 ps (run 15) and -269.2 ps (run 16) at SS on the new compare; no database kept | run 14, f29786d; ECO run 15, f29786d |
 | Hold | met at SS and FF, 10 ps uncertainty | -3.8 ps at SS, -2.0 ps at TT, -10.9 ps at FF (1, 2 and 10 endpoints) | -10.5 ps, before repair | run 14, f29786d; ECO run 15, f29786d |
 | Scan shift | 100 MHz | setup +273.1 ps at SS, hold as above | not measured | run 14, f29786d |
 | Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC | run 14, f29786d |
