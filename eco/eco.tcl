@@ -349,12 +349,38 @@ for {set round 0} {$round < 10} {incr round} {
 legalize $block $base_cells
 
 # Stop before routing when the edit alone is over the change limit
+foreach lane $lanes {
+  set gates [expr {[dict exists $built_cells $lane] ? [llength [dict get $built_cells $lane]] : 0}]
+  puts "eco: lane $lane [llength [dict get $new_flops $lane]] flops and $gates gates added, [dict get $swept $lane] gates swept,\
+    [dict size [dict get $reused $lane]] nets of the base's logic reused"
+}
 lassign [count_changes $block $base_cells] added removed resized moved
 set changes [expr {$added + $moved + $resized}]
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved by the edit and placement"
 if {$changes > $change_limit} {
   puts "eco: ERROR $changes changed instances, over the limit of $change_limit"
   exit 1
+}
+
+# Give the worst slack in ps into the ECO's flops and the scan inputs that follow them
+set eco_endpoints $scan_successors
+foreach lane $lanes {
+  foreach flop [dict get $new_flops $lane] {
+    lappend eco_endpoints [$flop getName]/D [$flop getName]/SI
+  }
+  foreach cell [dict get $changed_registers $lane] {
+    lappend eco_endpoints [database_name $cell]/D
+  }
+}
+proc eco_slack {delay} {
+  global eco_endpoints
+  set pins [lmap name $eco_endpoints {sta::find_pin $name}]
+  set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    puts "eco: ERROR no timed path into the ECO's flops"
+    exit 1
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
 # Drop the wires of every net whose pins changed or whose cells changed or moved
@@ -459,11 +485,12 @@ check_antennas
 
 # Extract the routed layout in a session of its own, and time it at both corners
 # Extraction drops the router's patches from the wires in memory, so this session writes its
-# database first and lets another session extract it.
-write_db $eco_dir/6_eco.odb
+# database first and lets another session extract it. The copy has a name of its own, so it
+# stays for inspection when a later step stops the stage and make deletes 6_eco.odb.
+write_db $eco_dir/6_eco_routed.odb
 set extract_script [file join $eco_dir extract_eco.tcl]
 set file [open $extract_script w]
-puts $file "read_db $eco_dir/6_eco.odb"
+puts $file "read_db $eco_dir/6_eco_routed.odb"
 puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
 puts $file "write_spef $eco_dir/6_eco.spef"
 close $file
@@ -474,30 +501,28 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Give the worst slack in ps into the ECO's flops and the scan inputs that follow them
-set eco_endpoints $scan_successors
-foreach lane $lanes {
-  foreach flop [dict get $new_flops $lane] {
-    lappend eco_endpoints [$flop getName]/D [$flop getName]/SI
-  }
-  foreach cell [dict get $changed_registers $lane] {
-    lappend eco_endpoints [database_name $cell]/D
-  }
-}
-proc eco_slack {delay} {
-  global eco_endpoints
-  set pins [lmap name $eco_endpoints {sta::find_pin $name}]
-  set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1]
-  if {![llength $paths]} {
-    puts "eco: ERROR no timed path into the ECO's flops"
-    exit 1
-  }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
 set setup_slack [eco_slack max]
 set hold_slack [eco_slack min]
 puts [format "eco: ECO flops setup %+.1f ps, hold %+.1f ps; design WNS %.1f ps, hold WNS %.1f ps from extraction" \
   $setup_slack $hold_slack [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Give the copied gates the fastest Vt when the ECO's paths miss
+# A flavor swap keeps every pin and wire, so the routed layout and its parasitics stand, and
+# a new gate's flavor costs nothing under the change limit. The base's cells keep their own.
+if {$setup_slack < 0} {
+  set swapped 0
+  foreach lane $lanes {
+    foreach inst [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}] {
+      if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL fast] && [$db findMaster $fast] ne "NULL"} {
+        $inst swapMaster [$db findMaster $fast]
+        incr swapped
+      }
+    }
+  }
+  set setup_slack [eco_slack max]
+  set hold_slack [eco_slack min]
+  puts [format "eco: %d copied gates in SLVT, ECO flops setup %+.1f ps, hold %+.1f ps" $swapped $setup_slack $hold_slack]
+}
 
 # Repair only where the ECO's own paths fail
 # The repair is capped at what the change limit leaves, because repair_timing also works on
@@ -507,14 +532,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   lassign [layout_snapshot $block] round_cells round_pins
   lassign [count_changes $block $base_cells] added removed resized moved
   set used [expr {$added + $resized + $moved}]
-  set percent [expr {max(0.0, 100.0 * ($change_limit - $used - 20) / [llength [$block getInsts]])}]
+  set percent [expr {max(0.0, 100.0 * ($change_limit - $used) / [llength [$block getInsts]])}]
   if {$percent <= 0} {
     puts "eco: ERROR the ECO's paths need repair, and the change limit leaves no room for it"
     exit 1
   }
   global_route -start_incremental
   if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -repair_tns 0 -max_buffer_percent $percent
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -max_buffer_percent $percent
     lappend repaired setup
   }
   if {$hold_slack < 0} {
@@ -522,6 +547,15 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     lappend repaired hold
   }
   legalize $block $round_cells
+
+  # Stop before the second route when the repair took the change over the limit
+  lassign [count_changes $block $base_cells] added removed resized moved
+  set changes [expr {$added + $moved + $resized}]
+  puts "eco: $added cells added, $removed removed, $resized resized, $moved moved after repair"
+  if {$changes > $change_limit} {
+    puts "eco: ERROR $changes changed instances after repair, over the limit of $change_limit"
+    exit 1
+  }
   foreach name [release_nets $block $round_cells $round_pins] {
     dict set routed_nets $name 1
   }
@@ -534,11 +568,6 @@ puts "eco: repair [expr {[llength $repaired] ? [join $repaired " and "] : "not n
 
 # Count the changes against the base
 lassign [count_changes $block $base_cells] added removed resized moved
-foreach lane $lanes {
-  set gates [expr {[dict exists $built_cells $lane] ? [llength [dict get $built_cells $lane]] : 0}]
-  puts "eco: lane $lane [llength [dict get $new_flops $lane]] flops and $gates gates added, [dict get $swept $lane] gates swept,\
-    [dict size [dict get $reused $lane]] nets of the base's logic reused"
-}
 set changes [expr {$added + $moved + $resized}]
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $routed_nets] nets changed"
 puts "eco: $changes changed instances against the limit of $change_limit"

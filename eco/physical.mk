@@ -18,10 +18,14 @@ ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_C
 ECO_PNR_RUN = $(ECO_PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS)
 
 # Run one ECO stage, keep its log and show its own progress lines
+# OpenROAD reads its main script a command at a time, so an edit to a stage's script during a
+# run breaks that run (STA-0341). The stage is therefore sourced from a one-line script, and
+# Tcl reads a sourced file whole.
 define eco_pnr_stage
 	@mkdir -p $(ECO_PNR_DIR)/logs
 	@echo "eco-pnr: $(1)"
-	@status=0; $(ECO_PNR_RUN) eco/$(1).tcl > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	@echo "source eco/$(1).tcl" > $(ECO_PNR_DIR)/logs/$(2).tcl
+	@status=0; $(ECO_PNR_RUN) $(ECO_PNR_DIR)/logs/$(2).tcl > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	  grep -E '^[a-z_]+: ' $(ECO_PNR_DIR)/logs/$(2).log || true; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(ECO_PNR_DIR)/logs/$(2).log; exit $$status; fi
 endef

@@ -61,6 +61,16 @@ where its cells sit. The stage stopped as it should on the change limit, and mak
 the database that it had written, because the Makefile deletes a failed target. The worst
 path was therefore not reported.
 
+A third run, with the stage as committed after this record, swapped the 266 copied gates to
+SLVT after extraction, which keeps the routing and counts no change under the limit. Setup
+into ``stay2_s7`` improved to -60.5, -139.6 and -115.2 ps in lanes 0, 1 and 2, and the
+set-choice loop slack fell to +64.7, +164.9 and -80.5 ps. The worst path runs from
+``valid_stage[7]`` through a reused inverter with fanout 9 and the moved-set select (fanout
+26) to a full adder whose sum drives about 183 ps of wire, then the carry chain. That run
+routed at 4 threads in 3,830 s, on the same base and netlist, and wrote no final layout either.
+The stage now also keeps its routed database as ``6_eco_routed.odb`` and starts each stage
+from a one-line script that sources it, so that an edit during a run cannot break it.
+
 What follows
 ------------
 
