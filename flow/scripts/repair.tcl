@@ -41,59 +41,126 @@ foreach net [$block getNets] {
 
 # Repair slew, load, setup and hold on the extracted parasitics
 # Case analysis is lifted during repair_design, as in the earlier stages, so that the scan
-# enable net is repaired too. The hold margin is small here because the parasitics are those
-# of the layout itself.
+# enable net is repaired too.
 global_route -start_incremental
 
-# Move late port registers up one level of their clock tree
-# Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival
-# at SS. A register that arrives later than the limit below moves from its leaf net to the
-# net that drives the leaf buffer, when the buffer's input arrives nearer the mean. The same
-# gate still clocks it, since the buffers of a tree do not cross a clock gate.
-set port_skew_limit 30.0
+# Move late port registers to an earlier leaf nearby
+# Sign-off holds the registers on port paths within 5% of the period (42.1 ps) of the mean clock
+# arrival at every corner. A register later than the limit below at SS moves to another leaf of
+# the same clock gate, when that leaf's driver lies within reach and its registers arrive at
+# least 4 ps earlier at SS and no later at FF. Run 14 moved such registers to the net above
+# their leaf buffer instead, which put 24 of them on a long wire and raised the skew at FF from
+# 40.6 ps to 64.1 ps.
+set port_skew_limit 38.0
+set leaf_move_reach 30.0
 source $script_dir/../../scripts/clock_report.tcl
-set clock_mean 0.0
-set clock_pin_count 0
-dict for {pin clocks} $arrivals {
-  if {[dict exists $clocks clk slow]} {
-    set sides [dict get $clocks clk slow]
-    set clock_mean [expr {$clock_mean + ([dict get $sides max] + [dict get $sides min]) / 2}]
-    incr clock_pin_count
+
+# Give a clock pin's mean arrival in ps
+proc pin_arrival {pin corner} {
+  global arrivals
+  set sides [dict get $arrivals $pin clk $corner]
+  return [expr {([dict get $sides max] + [dict get $sides min]) / 2 * 1e12}]
+}
+
+# Give the clock gate or port at the root of a clock net
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
-set clock_mean [expr {$clock_mean / $clock_pin_count * 1e12}]
-set raised 0
+
+foreach corner {slow fast} {
+  set sum 0.0
+  set count 0
+  dict for {pin clocks} $arrivals {
+    if {[dict exists $clocks clk $corner]} {
+      set sum [expr {$sum + [pin_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  set clock_mean($corner) [expr {$sum / $count}]
+}
+
+# Note each leaf's mean arrival at both corners
+set leaf_sinks {}
+dict for {pin clocks} $arrivals {
+  if {![dict exists $clocks clk slow]} {
+    continue
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  dict lappend leaf_sinks [[[$inst findITerm CLK] getNet] getName] [list [pin_arrival $pin slow] [pin_arrival $pin fast]]
+}
+set leaf_arrival {}
+dict for {leaf sinks} $leaf_sinks {
+  set slow 0.0
+  set fast 0.0
+  foreach sink $sinks {
+    set slow [expr {$slow + [lindex $sink 0]}]
+    set fast [expr {$fast + [lindex $sink 1]}]
+  }
+  dict set leaf_arrival $leaf [list [expr {$slow / [llength $sinks]}] [expr {$fast / [llength $sinks]}]]
+}
+
 set late 0
+set moved_registers 0
 dict for {pin clocks} $arrivals {
   set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
   if {![dict exists $port_registers $inst_name] || ![dict exists $clocks clk slow]} {
     continue
   }
-  set sides [dict get $clocks clk slow]
-  set offset [expr {([dict get $sides max] + [dict get $sides min]) / 2 * 1e12 - $clock_mean}]
+  set offset [expr {[pin_arrival $pin slow] - $clock_mean(slow)}]
   if {$offset <= $port_skew_limit} {
     continue
   }
   incr late
-  set clock_iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm CLK]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  set clock_iterm [$inst findITerm CLK]
   set leaf [$clock_iterm getNet]
-  set leaf_driver [$leaf getFirstOutput]
-  if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
-    continue
+  set root [clock_root $leaf]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_slow [pin_arrival $pin slow]
+  set fast [pin_arrival $pin fast]
+  dict for {other times} $leaf_arrival {
+    lassign $times other_slow other_fast
+    set other_net [$block findNet $other]
+    set driver [$other_net getFirstOutput]
+    if {$other eq [$leaf getName] || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    if {$distance > $leaf_move_reach || $other_slow > $best_slow - 4.0 || $other_fast > $fast} {
+      continue
+    }
+    if {[clock_root $other_net] ne $root} {
+      continue
+    }
+    set best $other_net
+    set best_slow $other_slow
   }
-  set buffer_input [[$leaf_driver getInst] findITerm A]
-  set parent [$buffer_input getNet]
-  set input_pin [sta::find_pin "[[$leaf_driver getInst] getName]/A"]
-  set input_sides [dict get [clock_pin_arrivals $input_pin] clk slow]
-  set input_arrival [expr {([dict get $input_sides max] + [dict get $input_sides min]) / 2 * 1e12}]
-  if {abs($input_arrival - $clock_mean) + 5.0 < $offset} {
+  if {$best ne ""} {
     $clock_iterm disconnect
-    $clock_iterm connect $parent
-    incr raised
+    $clock_iterm connect $best
+    incr moved_registers
+    puts [format "repair: %s from %s to %s, %+.1f to %+.1f ps of the mean at SS" $inst_name [$leaf getName] \
+      [$best getName] $offset [expr {$best_slow - $clock_mean(slow)}]]
   }
 }
-puts [format "repair: %d of %d port registers later than %.0f ps after the mean %.1f ps moved up one tree level" \
-  $raised $late $port_skew_limit $clock_mean]
+puts [format "repair: %d of %d port registers later than %.0f ps after the mean %.1f ps moved to an earlier leaf" \
+  $moved_registers $late $port_skew_limit $clock_mean(slow)]
 
 set held {}
 foreach port [all_inputs] {
@@ -108,7 +175,11 @@ foreach {port value} $held {
   set_case_analysis $value $port
 }
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+# Repair hold with room for the full route that follows
+# Routing every net again moved hold by up to 14 ps in run 14, where a margin of 3 ps left 10
+# endpoints failing at FF. With 12 ps, about 50 endpoints of run 14 would have been repaired.
+set reroute_hold_margin 12
+repair_timing -hold -hold_margin $reroute_hold_margin -max_buffer_percent $hold_buffer_percent
 puts [format "repair: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps after repair, changed nets estimated" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
