@@ -833,14 +833,16 @@ the two forms agree*), and ``kmin`` differs from ``s``, because either ``s`` is
 not permitted or ``c_s > m + 2P >= m``. A first choice other than 0 is
 ``kmin`` too. Only that one set, ``q``, can need the doubled penalty, and it
 is known a cycle ahead. While a pixel is in S6 the previous valid pixel is
-either in S7, with ``q`` in ``lowest_s7``, or has already loaded ``state``.
+either in S7 or has already left it. The ECO therefore loads ``lowest_s7``
+only with a valid pixel, so that it holds ``q`` in both cases, and the state
+reads ``lowest_s7`` only on a valid pixel, so no output changes.
 
 ===== ============================================================== ====================
 Stage Added work                                                     New flop per lane
 ===== ============================================================== ====================
-S6    ``q`` is ``lowest_s7`` while ``valid_s7`` is set and ``state``   ``stay2_s7``
-      otherwise. A 6-to-1 multiplexer selects ``c_q`` and ``p_q``,
-      and ``stay2 = p_q and c_q <= m + 2P``
+S6    ``q`` is ``lowest_s7``, which now loads only while             ``stay2_s7``
+      ``valid_s6`` is set. A 6-to-1 multiplexer selects ``c_q``
+      and ``p_q``, and ``stay2 = p_q and c_q <= m + 2P``
 S7    ``keep = h ? stay2_s7 : stay_s7[s]``. On a valid pixel ``h``      ``h``
       loads ``first_choice_s7 != 0`` for a first pixel and ``!keep``
       otherwise
@@ -879,9 +881,9 @@ plain RTL, so that the proof still runs at those sizes.
 ================================ ============================================== =================================== =====
 Group                            Instances in ``u_set_choice``                  Cells                               Count
 ================================ ============================================== =================================== =====
-Decode of ``q``                  ``g_cells.g_moved[0:2].u_mux``, ``u_even``,    4 AO22x2, OAI22x1, 2 NOR2x1         7
-                                 ``u_lowest_below_two``,
-                                 ``u_state_below_two``, ``u_below_two``
+Hold of ``lowest_s7``            ``g_cells.g_hold[0:2].u_mux``                  3 AOI22x1                           3
+Select lines from ``q``          ``g_cells.u_set_zero``, ``u_even``,            INVx3, INVx2, 2 INVx4, AND2x4       5
+                                 ``u_set_one``, ``u_set_two``, ``u_below_two``
 Select, for each of the 13 bits  ``g_cells.g_select[0:12].u_even``, ``u_odd``,  2 AO222x2, AOI22x1                  39
                                  ``u_merge``
 Carry-save row                   ``g_cells.u_row_start``,                       NAND2x1, 11 FAx1                    12
@@ -894,13 +896,16 @@ Chain, bits 7 to 11, twice       ``g_cells.u_zero_start``, ``u_one_start``,     
 Carry out and mask bit           ``g_cells.u_chain_select``, ``g_cells.u_stay`` AO21x1, OA21x2                      2
 Next value of ``h``              ``u_first_choice_zero``, ``u_kept``,           AND3x1, 2 AO22x1, NOR2x1            4
                                  ``u_hold``, ``u_clear``
-Total                                                                                                               80
+Total                                                                                                               81
 ================================ ============================================== =================================== =====
 
-The decode relies on the state and ``lowest_s7`` never holding 6 or 7. Bit 1
-of ``q`` alone then marks sets 2 and 3, and bit 2 marks sets 4 and 5. One
-AO222 takes the even sets and one the odd sets with the same three selects,
-and an AOI22 picks between them by bit 0.
+The select relies on ``lowest_s7`` never holding 6 or 7 once a valid pixel
+has loaded it, and ``h`` is clear until then. Bit 1 of ``q`` alone then marks
+sets 2 and 3, and bit 2 marks sets 4 and 5. One AO222 takes the even sets and
+one the odd sets with the same three selects, and an AOI22 picks between them
+by bit 0. Each select line drives 13 or 26 inputs and gets a strong gate of
+its own. Taking the even line straight from the QN output of ``lowest_s7[0]``
+would save one cell a lane but lengthens the path by 30 ps before wiring.
 
 ASAP7's flops have only a QN output, so the true value of a register costs an
 inverter unless the base already has one. The cells therefore take the

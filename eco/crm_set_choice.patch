@@ -1,64 +1,86 @@
 --- a/rtl/crm_set_choice.sv
 +++ b/rtl/crm_set_choice.sv
-@@ -108,11 +108,234 @@
+@@ -8,6 +8,7 @@
+   input  logic [12*NUM_SETS-1:0] cost_s5,
+   input  logic [NUM_SETS-1:0]    mask_s5,
+   input  logic [10:0]            penalty,
++  input  logic                   valid_s6,
+   input  logic                   valid_s7,
+   input  logic                   first_s7,
+   output logic [2:0]             state
+@@ -98,21 +99,248 @@
+   assign first_choice_s6 = stay_s6[0] ? 3'd0 : lowest_s6;
+ 
+   // S7 inputs of the recurrence
++  // lowest_s7 loads only with a valid pixel, so that it holds the lowest-cost set of the last
++  // valid pixel to reach S7. The state reads it only on a valid pixel.
+   logic [7:0] stay_s7;
+   logic [2:0] lowest_s7;
++  logic [2:0] lowest_next_s6;
+   logic [2:0] first_choice_s7;
+ 
+   always_ff @(posedge clk) begin
+     stay_s7 <= 8'(stay_s6);
+-    lowest_s7 <= lowest_s6;
++    lowest_s7 <= lowest_next_s6;
      first_choice_s7 <= first_choice_s6;
    end
  
-+  // Select the set that a move left in the state
-+  // The previous valid pixel is in S7 now or has already loaded the state. When h is set, the
-+  // state is that pixel's lowest-cost set, so only this set needs the doubled penalty.
++  // Take the set that a move left in the state
++  // The previous valid pixel is in S7 now or has already left it. When h is set, that pixel
++  // moved the state to its lowest-cost set, which lowest_s7 still holds, so only this set
++  // needs the doubled penalty.
 +  logic [2:0] moved_set_s6;
 +  logic       stay2_s6;
 +
 +  // Place the select and compare as kit cells at six sets
 +  // ABC maps this logic to about three times as many cells, and the ECO may change at most 300
-+  // instances. Inputs written inverted (~cost_s6, !valid_s7) are taken from the flops' QN
++  // instances. Inputs written inverted (~cost_s6, ~lowest_s7) are taken from the flops' QN
 +  // outputs, which cost no cell. Other set counts keep the select and compare as plain RTL.
 +  if (NUM_SETS == 6) begin : g_cells
 +    logic        moved_even_s6;
-+    logic        lowest_below_two_s7;
-+    logic        state_below_two;
 +    logic        moved_below_two_s6;
 +    logic [12:0] not_candidate_s6 [6];
 +    logic [12:0] selected_s6;
 +
-+    // Form the set's bits and the two more that the select needs
-+    for (genvar set_bit = 0; set_bit < 3; set_bit++) begin : g_moved
-+      AO22x2_ASAP7_75t_L u_mux (
-+        .A1 (valid_s7),
-+        .A2 (lowest_s7[set_bit]),
-+        .B1 (!valid_s7),
-+        .B2 (state[set_bit]),
-+        .Y  (moved_set_s6[set_bit])
++    // Hold lowest_s7 through bubbles
++    for (genvar set_bit = 0; set_bit < 3; set_bit++) begin : g_hold
++      AOI22x1_ASAP7_75t_L u_mux (
++        .A1 (valid_s6),
++        .A2 (~lowest_s6[set_bit]),
++        .B1 (!valid_s6),
++        .B2 (~lowest_s7[set_bit]),
++        .Y  (lowest_next_s6[set_bit])
 +      );
 +    end
 +
-+    OAI22x1_ASAP7_75t_L u_even (
-+      .A1 (!valid_s7),
-+      .A2 (lowest_s7[0]),
-+      .B1 (valid_s7),
-+      .B2 (state[0]),
-+      .Y  (moved_even_s6)
++    // Drive the select lines from lowest_s7
++    // Each line drives 13 or 26 select inputs, so each gets a strong gate of its own rather
++    // than a share of the register's own inverters.
++    INVx3_ASAP7_75t_L u_set_zero (
++      .A (~lowest_s7[0]),
++      .Y (moved_set_s6[0])
 +    );
 +
-+    NOR2x1_ASAP7_75t_L u_lowest_below_two (
-+      .A (lowest_s7[1]),
-+      .B (lowest_s7[2]),
-+      .Y (lowest_below_two_s7)
++    INVx2_ASAP7_75t_L u_even (
++      .A (moved_set_s6[0]),
++      .Y (moved_even_s6)
 +    );
 +
-+    NOR2x1_ASAP7_75t_L u_state_below_two (
-+      .A (state[1]),
-+      .B (state[2]),
-+      .Y (state_below_two)
++    INVx4_ASAP7_75t_L u_set_one (
++      .A (~lowest_s7[1]),
++      .Y (moved_set_s6[1])
 +    );
 +
-+    AO22x2_ASAP7_75t_L u_below_two (
-+      .A1 (valid_s7),
-+      .A2 (lowest_below_two_s7),
-+      .B1 (!valid_s7),
-+      .B2 (state_below_two),
-+      .Y  (moved_below_two_s6)
++    INVx4_ASAP7_75t_L u_set_two (
++      .A (~lowest_s7[2]),
++      .Y (moved_set_s6[2])
++    );
++
++    AND2x4_ASAP7_75t_L u_below_two (
++      .A (~lowest_s7[1]),
++      .B (~lowest_s7[2]),
++      .Y (moved_below_two_s6)
 +    );
 +
 +    // Select the cost and mask bit of that set
@@ -198,7 +220,8 @@
 +    logic        moved_permitted_s6;
 +    logic [12:0] limit;
 +
-+    assign moved_set_s6 = valid_s7 ? lowest_s7 : state;
++    assign lowest_next_s6 = valid_s6 ? lowest_s6 : lowest_s7;
++    assign moved_set_s6 = lowest_s7;
 +
 +    always_comb begin
 +      moved_cost_s6 = 12'd0;
@@ -236,7 +259,7 @@
    assign next_state = first_s7 ? first_choice_s7 : (keep ? state : lowest_s7);
  
    always_ff @(posedge clk) begin
-@@ -123,4 +346,45 @@
+@@ -123,4 +351,45 @@
      end
    end
  

@@ -2,7 +2,7 @@
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/crm_set_choice.patch eco/crm_model.patch eco/crm_tb.patch
+ECO_PATCHES := eco/crm_set_choice.patch eco/crm_lane.patch eco/crm_model.patch eco/crm_tb.patch
 ECO_INPUTS := $(wildcard rtl/*.sv model/*.sv tb/*.sv constraints/*.sdc) flow/config.mk
 
 # Patched copy of the frozen sources
@@ -112,19 +112,19 @@ eco-size: $(ECO_SRC)/.patched
 	@rm -rf $(ECO_SIZE)
 	@mkdir -p $(ECO_SIZE)
 	@echo "eco-size: base crm_set_choice"
-	$(ECO_SIZE_ENV) SIZE_RTL=rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/base SIZE_SPLIT=0 \
+	$(ECO_SIZE_ENV) SIZE_RTL=rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/base SIZE_SPLIT=0 SIZE_ECO=0 \
 	  yosys -q -l $(ECO_SIZE)/base.log -c eco/size/size.tcl
 	@echo "eco-size: patched crm_set_choice, whole and with the ECO logic apart"
-	$(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SRC)/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/eco SIZE_SPLIT=0 \
+	$(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SRC)/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/eco SIZE_SPLIT=0 SIZE_ECO=1 \
 	  yosys -q -l $(ECO_SIZE)/eco.log -c eco/size/size.tcl
-	$(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SRC)/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/eco_apart SIZE_SPLIT=1 \
+	$(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SRC)/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/eco_apart SIZE_SPLIT=1 SIZE_ECO=1 \
 	  yosys -q -l $(ECO_SIZE)/eco_apart.log -c eco/size/size.tcl
 	@for variant in $(ECO_SIZE_VARIANTS); do \
 	  echo "eco-size: variant $$variant"; \
 	  mkdir -p $(ECO_SIZE)/$$variant/rtl; \
 	  cp $(ECO_SRC)/rtl/crm_set_choice.sv $(ECO_SIZE)/$$variant/rtl/; \
 	  patch -d $(ECO_SIZE)/$$variant -p1 --batch --forward --no-backup-if-mismatch --quiet -i $(CURDIR)/eco/size/$$variant.patch; \
-	  $(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SIZE)/$$variant/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/$$variant SIZE_SPLIT=1 \
+	  $(ECO_SIZE_ENV) SIZE_RTL=$(ECO_SIZE)/$$variant/rtl/crm_set_choice.sv SIZE_OUT=$(ECO_SIZE)/$$variant SIZE_SPLIT=1 SIZE_ECO=1 \
 	    yosys -q -l $(ECO_SIZE)/$$variant.log -c eco/size/size.tcl; \
 	done
 	@echo "eco-size: S6 timing of the patched module"

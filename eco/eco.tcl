@@ -66,12 +66,13 @@ if {![dict size $new_registers]} {
 }
 
 # Mark kept registers whose cone reaches a new register as changed
+# lowest_s7 now holds through bubbles, a change that reaches no new register, so it is named.
 set changed_registers {}
 set all_new [concat {*}[dict values $new_registers]]
 set cone_seen {}
 dict for {lane cells} $kept_registers {
   foreach cell $cells {
-    if {[cone_reaches [dict get $netlist_cells $cell pins D] $all_new]} {
+    if {[cone_reaches [dict get $netlist_cells $cell pins D] $all_new] || [regexp {\.u_set_choice\.lowest_s7\[} $cell]} {
       dict lappend changed_registers $lane $cell
     }
   }
@@ -123,12 +124,51 @@ proc nearest_state_flop {lane} {
   return $best
 }
 
-# Create the new registers as scan flops on the clock leaf of the nearest state flop
-# They take the state flops' own master, so that they match the base's scan flops.
+# Time the base's clock leaves in a session of its own
+set leaves_file [file join $eco_dir base_leaves.txt]
+exec env ECO_LEAVES=$leaves_file openroad -exit -no_splash -threads 4 $script_dir/eco_leaves.tcl \
+  > $eco_dir/logs/6_eco_leaves.log 2>@1
+set leaf_times {}
+set file [open $leaves_file]
+while {[gets $file line] >= 0} {
+  lassign [split $line " "] leaf slow fast x y
+  dict set leaf_times $leaf [list $slow $fast $x $y]
+}
+close $file
+
+# Give the leaf of the anchor's gated tree within reach whose clock arrives latest
+# The reach counts from the centre of the lane's state flops, around which the new cells go.
+set leaf_reach 25.0
+proc latest_leaf {anchor_net lane} {
+  global leaf_times centres leaf_reach block
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$anchor_net getName] -> tree
+  lassign [dict get $centres $lane] centre_x centre_y
+  set best $anchor_net
+  set best_time [lindex [dict get $leaf_times [$anchor_net getName]] 0]
+  dict for {leaf times} $leaf_times {
+    lassign $times slow fast x y
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} $leaf -> other_tree] || $other_tree ne $tree} {
+      continue
+    }
+    if {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0 > $leaf_reach} {
+      continue
+    }
+    if {$slow > $best_time} {
+      set best [$block findNet $leaf]
+      set best_time $slow
+    }
+  }
+  return [list $best $best_time]
+}
+
+# Create the new registers as scan flops on leaves of the nearest state flop's gated tree
+# They take the state flops' own master, so that they match the base's scan flops. The stay
+# flop ends the compare, the longest path of the ECO, so it takes the leaf within reach whose
+# clock arrives latest. The history flop stays on the leaf of the nearest state flop.
 set new_flops {}
 foreach lane $lanes {
   set anchor [nearest_state_flop $lane]
-  set clock_net [[$anchor findITerm CLK] getNet]
+  set anchor_net [[$anchor findITerm CLK] getNet]
   set enable_net [[$anchor findITerm SE] getNet]
   foreach cell [dict get $new_registers $lane] {
     set name [database_name $cell]
@@ -136,14 +176,21 @@ foreach lane $lanes {
       puts "eco: ERROR a net is already named $name"
       exit 1
     }
-    set flop [odb::dbInst_create $block [$anchor getMaster] $name]
+    set master [$anchor getMaster]
+    if {[regexp {\.stay2_s7} $cell]} {
+      lassign [latest_leaf $anchor_net $lane] clock_net clock_time
+    } else {
+      set clock_net $anchor_net
+      set clock_time [lindex [dict get $leaf_times [$anchor_net getName]] 0]
+    }
+    set flop [odb::dbInst_create $block $master $name]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $enable_net
     [$flop findITerm QN] connect [odb::dbNet_create $block [fresh_name net]]
     dict lappend new_flops $lane $flop
+    puts [format "eco: lane %s %s (%s) on %s, clock at %.1f ps at SS, beside %s" $lane \
+      [regsub {.*u_set_choice\.} $cell ""] [$master getName] [$clock_net getName] $clock_time [$anchor getName]]
   }
-  puts "eco: lane $lane [llength [dict get $new_registers $lane]] new flops ([[$anchor getMaster] getName]) on\
-    [$clock_net getName] beside [$anchor getName]"
 }
 
 # Index the base's gates, so that cones reuse every gate that they share with it
@@ -346,7 +393,120 @@ for {set round 0} {$round < 10} {incr round} {
     }
   }
 }
+# Keep the next-state and history logic beside the state flops
+# These cells close the set-choice loop through the state flops. Pulled toward all their nets
+# in a trial, the last of them drove 21.7 fF into a state flop, and the loop became the ECO's
+# worst path. They and the history flop go back to the centre of the state flops.
+foreach lane $lanes {
+  set built [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]
+  set history_flops {}
+  foreach flop [dict get $new_flops $lane] {
+    if {[regexp {\.h\$} [$flop getName]]} {
+      lappend history_flops $flop
+    }
+  }
+  set pending [lmap flop [concat [dict get $state_flops $lane] $history_flops] {[$flop findITerm D] getNet}]
+  set loop_cells {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "OUTPUT" || [lsearch -exact $built $inst] < 0 || [dict exists $loop_cells [$inst getName]]} {
+        continue
+      }
+      dict set loop_cells [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  foreach inst [concat $history_flops [dict values $loop_cells]] {
+    $inst setLocation {*}[dict get $centres $lane]
+  }
+  puts "eco: lane $lane [dict size $loop_cells] loop cells and the history flop beside the state flops"
+}
+
+set targets {}
+foreach inst $new_cells {
+  dict set targets [$inst getName] [$inst getLocation]
+}
 legalize $block $base_cells
+
+# Give how far legalization moved the new cells of each lane from where their nets pulled them
+foreach lane $lanes {
+  set total 0.0
+  set farthest 0.0
+  set cells [concat [dict get $new_flops $lane] [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]]
+  foreach inst $cells {
+    lassign [dict get $targets [$inst getName]] target_x target_y
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
+    set total [expr {$total + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "eco: lane %s legalization moved %d new cells %.1f um on average, %.1f um at most" \
+    $lane [llength $cells] [expr {$total / [llength $cells]}] $farthest]
+}
+
+# Connect each new input to the nearest copy of its signal in the base's buffer trees
+# The cones map a signal to the net at the root of its buffers, such as the lanes' core reset,
+# where a trial hung ten new loads across the three lanes on the input of the reset tree. A hold
+# buffer delays its copy, so its output is never taken.
+proc signal_copies {root} {
+  set copies [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![buffer_master [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend copies [$output getNet]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $copies
+}
+
+set repeated {}
+set reconnected 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach copy [signal_copies [repeated_net $net]] {
+      set driver [$copy getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr reconnected
+    }
+  }
+}
+puts "eco: $reconnected inputs of new cells moved to a nearer copy of their signal"
 
 # Stop before routing when the edit alone is over the change limit
 foreach lane $lanes {
@@ -381,6 +541,60 @@ proc eco_slack {delay} {
     exit 1
   }
   return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Swap the copied gates with less setup slack than a margin to SLVT and give their count
+# Gates with more slack keep their Vt, because a faster gate only costs them hold.
+set slvt_margin 50.0
+proc swap_copied_gates {margin} {
+  global lanes built_cells db
+  set swapped 0
+  foreach lane $lanes {
+    foreach inst [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}] {
+      if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL fast] || [$db findMaster $fast] eq "NULL"} {
+        continue
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set output [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      set paths [find_timing_paths -through $output -path_delay max]
+      if {[llength $paths] && [[lindex $paths 0] slack] * 1e12 < $margin} {
+        $inst swapMaster [$db findMaster $fast]
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+# Time the ECO's paths on the placement estimate, and give the copied gates on tight paths SLVT
+# A flavor swap keeps the footprint, so the placement stays legal. The estimate's wires are
+# shorter than the routed ones, so the margin here is four times the one after extraction.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+puts [format "eco: ECO flops setup %+.1f ps, hold %+.1f ps on the placement estimate" [eco_slack max] [eco_slack min]]
+set swapped [swap_copied_gates [expr {4 * $slvt_margin}]]
+puts [format "eco: %d copied gates with less than %.0f ps of setup slack in SLVT, ECO flops setup %+.1f ps, hold %+.1f ps" \
+  $swapped [expr {4 * $slvt_margin}] [eco_slack max] [eco_slack min]]
+
+# Stop a trial here
+# A trial judges a change of the patch or of this stage in minutes, before the full route.
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  foreach lane $lanes {
+    foreach flop [dict get $new_flops $lane] {
+      set paths [find_timing_paths -to [sta::find_pin "[$flop getName]/D"] -path_delay max]
+      puts [format "eco: trial, lane %s %s setup %+.1f ps" $lane [$flop getName] [expr {[[lindex $paths 0] slack] * 1e12}]]
+    }
+  }
+  report_checks -path_delay max -to [lmap name $eco_endpoints {sta::find_pin $name}] \
+    -group_path_count 9 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $eco_dir/reports/trial_setup.rpt
+  write_db $eco_dir/6_eco_trial.odb
+  exit 0
 }
 
 # Drop the wires of every net whose pins changed or whose cells changed or moved
@@ -497,31 +711,21 @@ close $file
 exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 read_spef -corner slow $eco_dir/6_eco.spef
 read_spef -corner fast $eco_dir/6_eco.spef
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 
 set setup_slack [eco_slack max]
 set hold_slack [eco_slack min]
 puts [format "eco: ECO flops setup %+.1f ps, hold %+.1f ps; design WNS %.1f ps, hold WNS %.1f ps from extraction" \
   $setup_slack $hold_slack [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Give the copied gates the fastest Vt when the ECO's paths miss
+# Give the copied gates on the ECO's tight paths the fastest Vt when those paths miss
 # A flavor swap keeps every pin and wire, so the routed layout and its parasitics stand, and
 # a new gate's flavor costs nothing under the change limit. The base's cells keep their own.
-if {$setup_slack < 0} {
-  set swapped 0
-  foreach lane $lanes {
-    foreach inst [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}] {
-      if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL fast] && [$db findMaster $fast] ne "NULL"} {
-        $inst swapMaster [$db findMaster $fast]
-        incr swapped
-      }
-    }
-  }
+if {$setup_slack < $slvt_margin} {
+  set swapped [swap_copied_gates $slvt_margin]
   set setup_slack [eco_slack max]
   set hold_slack [eco_slack min]
-  puts [format "eco: %d copied gates in SLVT, ECO flops setup %+.1f ps, hold %+.1f ps" $swapped $setup_slack $hold_slack]
+  puts [format "eco: %d copied gates with less than %.0f ps of setup slack in SLVT, ECO flops setup %+.1f ps, hold %+.1f ps" \
+    $swapped $slvt_margin $setup_slack $hold_slack]
 }
 
 # Repair only where the ECO's own paths fail

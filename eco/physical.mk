@@ -3,18 +3,20 @@
 ECO_PNR_DIR ?= build/eco/pnr
 ECO_BASE_DIR ?= build/pnr
 ECO_BASE_ODB ?= $(ECO_BASE_DIR)/6_final.odb
+ECO_BASE_SPEF ?= $(ECO_BASE_DIR)/6_final.spef
 ECO_BASE_CHAINS ?= $(firstword $(wildcard $(ECO_BASE_DIR)/5_scan_chains.txt) $(ECO_BASE_DIR)/scan_chains.txt)
 ECO_NETLIST ?= build/eco/flow/results/crm/1_synth.v
 ECO_SDC ?= constraints/crm_func.sdc
 ECO_CHANGE_LIMIT ?= 300
 ECO_THREADS ?= 4
+ECO_TRIAL ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl \
+ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_leaves.tcl scripts/clock_report.tcl \
   $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
 
-ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
-  ECO_NETLIST=$(ECO_NETLIST) ECO_SDC=$(ECO_SDC) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT)
+ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
+  ECO_NETLIST=$(ECO_NETLIST) ECO_SDC=$(ECO_SDC) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_TRIAL=$(ECO_TRIAL)
 ECO_PNR_RUN = $(ECO_PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS)
 
 # Run one ECO stage, keep its log and show its own progress lines
@@ -30,7 +32,7 @@ define eco_pnr_stage
 	  if [ $$status -ne 0 ]; then tail -n 20 $(ECO_PNR_DIR)/logs/$(2).log; exit $$status; fi
 endef
 
-.PHONY: eco-pnr eco-final eco-gds eco-layout eco-pnr-fault
+.PHONY: eco-pnr eco-final eco-gds eco-layout eco-pnr-fault eco-trial
 
 eco-pnr: $(ECO_PNR_DIR)/6_eco.odb
 eco-final: $(ECO_PNR_DIR)/6_final.odb
@@ -39,12 +41,22 @@ eco-layout: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
 
 # Edit, place, repair and route the changes
 # The router's passes and its final count come from its own lines in the log.
-$(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
+$(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
 	$(call eco_pnr_stage,eco,6_eco)
 	@awk '/Start [0-9]+(st|nd|rd|th) (optimization|stubborn tiles) iteration/ { passes++ } \
 	  /Number of violations = / { count = $$NF; sub(/\.$$/, "", count) } \
 	  END { printf "eco-pnr: %d detailed routing passes, %s violations after the last\n", passes, count }' \
 	  $(ECO_PNR_DIR)/logs/6_eco.log
+
+# Edit and place only, and time the ECO's paths on the placement estimate
+ECO_TRIAL_DIR := $(ECO_PNR_DIR)/trial
+
+eco-trial: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-trial-run ECO_PNR_DIR=$(ECO_TRIAL_DIR) ECO_TRIAL=1
+
+.PHONY: eco-trial-run
+eco-trial-run:
+	$(call eco_pnr_stage,eco,6_eco_trial)
 
 # Fill, write the outputs and time them from extraction
 $(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/6_eco.odb eco/eco_final.tcl

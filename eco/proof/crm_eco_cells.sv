@@ -1,6 +1,35 @@
 // ECO kit cells for the proof
 
 // Functions as in the ASAP7 Liberty
+module INVx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+  assign Y = !A;
+endmodule
+
+module INVx3_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+  assign Y = !A;
+endmodule
+
+module INVx4_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+  assign Y = !A;
+endmodule
+
+module AND2x4_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = A & B;
+endmodule
+
 module AND2x2_ASAP7_75t_L (
   input  logic A,
   input  logic B,
@@ -70,16 +99,6 @@ module AO22x1_ASAP7_75t_L (
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
-module AO22x2_ASAP7_75t_L (
-  input  logic A1,
-  input  logic A2,
-  input  logic B1,
-  input  logic B2,
-  output logic Y
-);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-
 module AOI22x1_ASAP7_75t_L (
   input  logic A1,
   input  logic A2,
@@ -88,16 +107,6 @@ module AOI22x1_ASAP7_75t_L (
   output logic Y
 );
   assign Y = (!A1 & !B1) | (!A1 & !B2) | (!A2 & !B1) | (!A2 & !B2);
-endmodule
-
-module OAI22x1_ASAP7_75t_L (
-  input  logic A1,
-  input  logic A2,
-  input  logic B1,
-  input  logic B2,
-  output logic Y
-);
-  assign Y = (!A1 & !A2) | (!B1 & !B2);
 endmodule
 
 module AO222x2_ASAP7_75t_L (

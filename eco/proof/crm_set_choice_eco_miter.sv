@@ -89,6 +89,7 @@ module crm_set_choice_eco_miter #(
     .cost_s5  (cost_s5),
     .mask_s5  (mask_s5),
     .penalty  (penalty),
+    .valid_s6 (valid_s6),
     .valid_s7 (valid_s7),
     .first_s7 (first_s7),
     .state    (state_restructured)
@@ -182,9 +183,6 @@ module crm_set_choice_eco_miter #(
     end
     if (settled) begin
       `STAGE_FACT(mask_s7[0]);
-      `STAGE_FACT(u_set_choice.lowest_s7 < NUM_SETS);
-      `STAGE_FACT(u_set_choice.first_choice_s7
-                  == (u_set_choice.stay_s7[0] ? 3'd0 : u_set_choice.lowest_s7));
       for (int set = 0; set < 8; set++) begin
         if (set < NUM_SETS) begin
           `STAGE_FACT(u_set_choice.stay_s7[set]
@@ -197,6 +195,15 @@ module crm_set_choice_eco_miter #(
         if (mask_s7[set]) begin
           `STAGE_FACT(minimum_s7 <= cost_s7[12*set +: 12]);
         end
+      end
+    end
+
+    // lowest_s7 holds through bubbles, so it matches the S7 costs only on a valid pixel
+    if (settled && valid_s7) begin
+      `STAGE_FACT(u_set_choice.lowest_s7 < NUM_SETS);
+      `STAGE_FACT(u_set_choice.first_choice_s7
+                  == (u_set_choice.stay_s7[0] ? 3'd0 : u_set_choice.lowest_s7));
+      for (int set = 0; set < NUM_SETS; set++) begin
         if (u_set_choice.lowest_s7 == 3'(set)) begin
           `STAGE_FACT(mask_s7[set] && cost_s7[12*set +: 12] == minimum_s7);
         end
@@ -250,9 +257,10 @@ module crm_set_choice_eco_miter #(
 
   // Order the decision before every other set
   // Each pair of sets is a property of its own, which the PDR engine proves quickly
-  // one at a time, while a solver call on all of them together does not finish.
+  // one at a time, while a solver call on all of them together does not finish. Only a valid
+  // pixel's decision loads the state.
   always_comb begin
-    if (settled) begin
+    if (settled && valid_s7) begin
       `ORDER_FACT(decision < NUM_SETS);
       for (int set = 0; set < NUM_SETS; set++) begin
         for (int other = 0; other < NUM_SETS; other++) begin
@@ -275,6 +283,7 @@ module crm_set_choice_eco_miter #(
 
   // Compare the chosen sets and the history in every cycle
   // When h is set, the set that S6 compared against twice the penalty is the direct state.
+  // Between valid pixels, lowest_s7 still holds the set that the last one moved to.
   always_comb begin
     if (started) begin
       `STATE_FACT(state_restructured == state_direct);
@@ -282,6 +291,9 @@ module crm_set_choice_eco_miter #(
       `STATE_FACT(u_set_choice.h == u_direct.h);
       if (u_direct.h) begin
         `STATE_FACT(moved_set_s7 == state_direct);
+      end
+      if (u_direct.h && !valid_s7) begin
+        `STATE_FACT(u_set_choice.lowest_s7 == state_direct);
       end
     end
   end

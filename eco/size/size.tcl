@@ -27,17 +27,21 @@ foreach cell $::env(SIZE_DONT_USE) {
 read_liberty -overwrite -setattr liberty_cell -lib {*}$lib_files
 
 # Elaborate at six sets, with set 0 always permitted as in a lane
-read_slang -G NUM_SETS=6 $::env(SIZE_RTL) $::env(SIZE_TOP_RTL) --top crm_set_choice_size
+# The patched module also takes valid_s6.
+set defines [expr {$::env(SIZE_ECO) ? {-D SIZE_ECO} : {}}]
+read_slang -G NUM_SETS=6 {*}$defines $::env(SIZE_RTL) $::env(SIZE_TOP_RTL) --top crm_set_choice_size
 hierarchy -check -top crm_set_choice_size
 synth -flatten -run :fine -noabc -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
 
 # Move the ECO logic into a module of its own
-# The cone behind the two new flops is cut at the registers and nets that the base already has,
-# so that it is mapped as the ECO adds it to the frozen netlist, apart from the base's logic.
+# The cone behind the two new flops and the hold of lowest_s7 are cut at the registers and nets
+# that the base already has, so that they are mapped as the ECO adds them to the frozen netlist,
+# apart from the base's logic.
 if {$::env(SIZE_SPLIT)} {
   select -set new_flops w:u_set_choice.stay2_s7 w:u_set_choice.h %u %ci1 t:*dff* %i
+  select -set hold_logic w:u_set_choice.lowest_next_s6 %ci*:-\$dff,\$dffe,\$sdff,\$sdffe,\$sdffce
   select -set new_logic @new_flops %ci1 \
-    %ci*:-\$dff,\$dffe,\$sdff,\$sdffe,\$sdffce:u_set_choice.limit_s6:u_set_choice.stay_state
+    %ci*:-\$dff,\$dffe,\$sdff,\$sdffe,\$sdffce:u_set_choice.limit_s6:u_set_choice.stay_state @hold_logic %u
   submod -name crm_set_choice_eco @new_logic
 }
 

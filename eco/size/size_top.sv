@@ -36,6 +36,9 @@ module crm_set_choice_size #(
     .cost_s5  (cost_s5),
     .mask_s5  ({mask_s5, 1'b1}),
     .penalty  (penalty_registered),
+`ifdef SIZE_ECO
+    .valid_s6 (valid_s6),
+`endif
     .valid_s7 (valid_s7),
     .first_s7 (first_s7),
     .state    (state)
