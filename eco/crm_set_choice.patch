@@ -8,7 +8,7 @@
    input  logic                   valid_s7,
    input  logic                   first_s7,
    output logic [2:0]             state
-@@ -98,21 +99,248 @@
+@@ -98,21 +99,260 @@
    assign first_choice_s6 = stay_s6[0] ? 3'd0 : lowest_s6;
  
    // S7 inputs of the recurrence
@@ -94,15 +94,27 @@
 +      logic not_even_s6;
 +      logic not_odd_s6;
 +
-+      AO222x2_ASAP7_75t_L u_even (
-+        .A1 (moved_below_two_s6),
-+        .A2 (not_candidate_s6[0][bit_index]),
-+        .B1 (moved_set_s6[1]),
-+        .B2 (not_candidate_s6[2][bit_index]),
-+        .C1 (moved_set_s6[2]),
-+        .C2 (not_candidate_s6[4][bit_index]),
-+        .Y  (not_even_s6)
-+      );
++      // Leave out the mask bit of set 0, which the score unit always sets
++      // Its inverted value is a constant 0, which would cost a tie cell.
++      if (bit_index == 12) begin : g_mask
++        AO22x2_ASAP7_75t_L u_even (
++          .A1 (moved_set_s6[1]),
++          .A2 (not_candidate_s6[2][bit_index]),
++          .B1 (moved_set_s6[2]),
++          .B2 (not_candidate_s6[4][bit_index]),
++          .Y  (not_even_s6)
++        );
++      end else begin : g_cost
++        AO222x2_ASAP7_75t_L u_even (
++          .A1 (moved_below_two_s6),
++          .A2 (not_candidate_s6[0][bit_index]),
++          .B1 (moved_set_s6[1]),
++          .B2 (not_candidate_s6[2][bit_index]),
++          .C1 (moved_set_s6[2]),
++          .C2 (not_candidate_s6[4][bit_index]),
++          .Y  (not_even_s6)
++        );
++      end
 +
 +      AO222x2_ASAP7_75t_L u_odd (
 +        .A1 (moved_below_two_s6),
@@ -259,7 +271,7 @@
    assign next_state = first_s7 ? first_choice_s7 : (keep ? state : lowest_s7);
  
    always_ff @(posedge clk) begin
-@@ -123,4 +351,45 @@
+@@ -123,4 +363,45 @@
      end
    end
  

@@ -1,7 +1,7 @@
 Deliberate fault for the proof of the ECO revision, which must fail on it.
 --- a/rtl/crm_set_choice.sv
 +++ b/rtl/crm_set_choice.sv
-@@ -383,7 +383,7 @@
+@@ -395,7 +395,7 @@
    );
  
    NOR2x1_ASAP7_75t_L u_clear (

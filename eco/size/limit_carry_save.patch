@@ -10,7 +10,7 @@ Size variant: the select as plain RTL, and a carry-save compare with limit_s6 + 
    always_ff @(posedge clk) begin
      stay_s7 <= 8'(stay_s6);
      lowest_s7 <= lowest_next_s6;
-@@ -116,214 +118,43 @@
+@@ -116,226 +118,43 @@
    // The previous valid pixel is in S7 now or has already left it. When h is set, that pixel
    // moved the state to its lowest-cost set, which lowest_s7 still holds, so only this set
    // needs the doubled penalty.
@@ -78,15 +78,27 @@ Size variant: the select as plain RTL, and a carry-save compare with limit_s6 + 
 -      logic not_even_s6;
 -      logic not_odd_s6;
 -
--      AO222x2_ASAP7_75t_L u_even (
--        .A1 (moved_below_two_s6),
--        .A2 (not_candidate_s6[0][bit_index]),
--        .B1 (moved_set_s6[1]),
--        .B2 (not_candidate_s6[2][bit_index]),
--        .C1 (moved_set_s6[2]),
--        .C2 (not_candidate_s6[4][bit_index]),
--        .Y  (not_even_s6)
--      );
+-      // Leave out the mask bit of set 0, which the score unit always sets
+-      // Its inverted value is a constant 0, which would cost a tie cell.
+-      if (bit_index == 12) begin : g_mask
+-        AO22x2_ASAP7_75t_L u_even (
+-          .A1 (moved_set_s6[1]),
+-          .A2 (not_candidate_s6[2][bit_index]),
+-          .B1 (moved_set_s6[2]),
+-          .B2 (not_candidate_s6[4][bit_index]),
+-          .Y  (not_even_s6)
+-        );
+-      end else begin : g_cost
+-        AO222x2_ASAP7_75t_L u_even (
+-          .A1 (moved_below_two_s6),
+-          .A2 (not_candidate_s6[0][bit_index]),
+-          .B1 (moved_set_s6[1]),
+-          .B2 (not_candidate_s6[2][bit_index]),
+-          .C1 (moved_set_s6[2]),
+-          .C2 (not_candidate_s6[4][bit_index]),
+-          .Y  (not_even_s6)
+-        );
+-      end
 -
 -      AO222x2_ASAP7_75t_L u_odd (
 -        .A1 (moved_below_two_s6),
@@ -257,7 +269,7 @@ Size variant: the select as plain RTL, and a carry-save compare with limit_s6 + 
    // S7 stay under the doubled penalty
    logic stay2_s7;
  
-@@ -346,50 +177,11 @@
+@@ -358,50 +177,11 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        state <= 3'd0;

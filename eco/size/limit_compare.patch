@@ -10,7 +10,7 @@ Size variant: the select as plain RTL, and the compare with limit_s6 + P as writ
    always_ff @(posedge clk) begin
      stay_s7 <= 8'(stay_s6);
      lowest_s7 <= lowest_next_s6;
-@@ -116,214 +118,28 @@
+@@ -116,225 +118,27 @@
    // The previous valid pixel is in S7 now or has already left it. When h is set, that pixel
    // moved the state to its lowest-cost set, which lowest_s7 still holds, so only this set
    // needs the doubled penalty.
@@ -78,15 +78,40 @@ Size variant: the select as plain RTL, and the compare with limit_s6 + P as writ
 -      logic not_even_s6;
 -      logic not_odd_s6;
 -
--      AO222x2_ASAP7_75t_L u_even (
--        .A1 (moved_below_two_s6),
--        .A2 (not_candidate_s6[0][bit_index]),
--        .B1 (moved_set_s6[1]),
--        .B2 (not_candidate_s6[2][bit_index]),
--        .C1 (moved_set_s6[2]),
--        .C2 (not_candidate_s6[4][bit_index]),
--        .Y  (not_even_s6)
--      );
+-      // Leave out the mask bit of set 0, which the score unit always sets
+-      // Its inverted value is a constant 0, which would cost a tie cell.
+-      if (bit_index == 12) begin : g_mask
+-        AO22x2_ASAP7_75t_L u_even (
+-          .A1 (moved_set_s6[1]),
+-          .A2 (not_candidate_s6[2][bit_index]),
+-          .B1 (moved_set_s6[2]),
+-          .B2 (not_candidate_s6[4][bit_index]),
+-          .Y  (not_even_s6)
+-        );
+-      end else begin : g_cost
+-        AO222x2_ASAP7_75t_L u_even (
+-          .A1 (moved_below_two_s6),
+-          .A2 (not_candidate_s6[0][bit_index]),
+-          .B1 (moved_set_s6[1]),
+-          .B2 (not_candidate_s6[2][bit_index]),
+-          .C1 (moved_set_s6[2]),
+-          .C2 (not_candidate_s6[4][bit_index]),
+-          .Y  (not_even_s6)
+-        );
++  logic [2:0]  moved_set_s6;
++  logic [11:0] moved_cost_s6;
++  logic        moved_permitted_s6;
++
++  assign moved_set_s6 = lowest_s7;
++
++  always_comb begin
++    moved_cost_s6 = 12'd0;
++    moved_permitted_s6 = 1'b0;
++    for (int set = 0; set < NUM_SETS; set++) begin
++      if (moved_set_s6 == 3'(set)) begin
++        moved_cost_s6 = moved_cost_s6 | cost_s6[12*set +: 12];
++        moved_permitted_s6 = moved_permitted_s6 | mask_s6[set];
+       end
 -
 -      AO222x2_ASAP7_75t_L u_odd (
 -        .A1 (moved_below_two_s6),
@@ -182,8 +207,9 @@ Size variant: the select as plain RTL, and the compare with limit_s6 + P as writ
 -        .C (chain_one_s6[bit_index]),
 -        .Y (chain_one_s6[bit_index+1])
 -      );
--    end
--
+     end
++  end
+ 
 -    // Pick the upper chain, then take the carry out and the mask bit
 -    // The chain for a carry of 0 never gives a higher carry out, so an AO21 picks between them.
 -    AO21x1_ASAP7_75t_L u_chain_select (
@@ -215,35 +241,19 @@ Size variant: the select as plain RTL, and the compare with limit_s6 + P as writ
 -          moved_cost_s6 = moved_cost_s6 | cost_s6[12*set +: 12];
 -          moved_permitted_s6 = moved_permitted_s6 | mask_s6[set];
 -        end
-+  logic [2:0]  moved_set_s6;
-+  logic [11:0] moved_cost_s6;
-+  logic        moved_permitted_s6;
-+
-+  assign moved_set_s6 = lowest_s7;
-+
-+  always_comb begin
-+    moved_cost_s6 = 12'd0;
-+    moved_permitted_s6 = 1'b0;
-+    for (int set = 0; set < NUM_SETS; set++) begin
-+      if (moved_set_s6 == 3'(set)) begin
-+        moved_cost_s6 = moved_cost_s6 | cost_s6[12*set +: 12];
-+        moved_permitted_s6 = moved_permitted_s6 | mask_s6[set];
-       end
-     end
--
--    assign limit = {1'b0, minimum_s6} + {1'b0, penalty, 1'b0};
--    assign stay2_s6 = moved_permitted_s6 & ({1'b0, moved_cost_s6} <= limit);
-   end
- 
+-      end
+-    end
 +  // Compare its cost with the limit plus the penalty
 +  logic stay2_s6;
-+
+ 
+-    assign limit = {1'b0, minimum_s6} + {1'b0, penalty, 1'b0};
+-    assign stay2_s6 = moved_permitted_s6 & ({1'b0, moved_cost_s6} <= limit);
+-  end
 +  assign stay2_s6 = moved_permitted_s6 & ({1'b0, moved_cost_s6} <= limit_s6 + {2'b0, penalty});
-+
+ 
    // S7 stay under the doubled penalty
    logic stay2_s7;
- 
-@@ -346,50 +162,11 @@
+@@ -358,50 +162,11 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        state <= 3'd0;
