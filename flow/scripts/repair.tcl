@@ -47,12 +47,18 @@ global_route -start_incremental
 # Move late port registers to an earlier leaf nearby
 # Sign-off holds the registers on port paths within 5% of the period (42.1 ps) of the mean clock
 # arrival at every corner. A register later than the limit below at SS moves to another leaf of
-# the same clock gate, when that leaf's driver lies within reach and its registers arrive at
-# least 4 ps earlier at SS and no later at FF. Run 14 moved such registers to the net above
-# their leaf buffer instead, which put 24 of them on a long wire and raised the skew at FF from
-# 40.6 ps to 64.1 ps.
+# the same clock gate, when that leaf's driver lies within reach and the register would arrive
+# there at least 4 ps earlier at SS and no later at FF. Run 14 moved such registers to the net
+# above their leaf buffer instead, which put 24 of them on a long wire and raised the skew at FF
+# from 40.6 ps to 64.1 ps.
 set port_skew_limit 38.0
-set leaf_move_reach 30.0
+set leaf_move_reach 40.0
+
+# Clock wire delay per um beyond a leaf's own registers
+# Run 17 moved a register to a leaf whose other registers lie within 2.3 um of its driver on
+# average. At 25.8 um it arrived 4.1 ps after them, so a register's arrival on another leaf is
+# taken as the leaf's mean plus 0.17 ps for every um that it lies further out than they do.
+set leaf_wire_delay 0.17
 source $script_dir/../../scripts/clock_report.tcl
 
 # Give a clock pin's mean arrival in ps
@@ -100,17 +106,27 @@ dict for {pin clocks} $arrivals {
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  dict lappend leaf_sinks [[[$inst findITerm CLK] getNet] getName] [list [pin_arrival $pin slow] [pin_arrival $pin fast]]
+  dict lappend leaf_sinks [[[$inst findITerm CLK] getNet] getName] \
+    [list [pin_arrival $pin slow] [pin_arrival $pin fast] {*}[$inst getLocation]]
 }
 set leaf_arrival {}
 dict for {leaf sinks} $leaf_sinks {
+  set driver [[$block findNet $leaf] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
   set slow 0.0
   set fast 0.0
+  set reach 0.0
   foreach sink $sinks {
-    set slow [expr {$slow + [lindex $sink 0]}]
-    set fast [expr {$fast + [lindex $sink 1]}]
+    lassign $sink sink_slow sink_fast sink_x sink_y
+    set slow [expr {$slow + $sink_slow}]
+    set fast [expr {$fast + $sink_fast}]
+    set reach [expr {$reach + (abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / 1000.0}]
   }
-  dict set leaf_arrival $leaf [list [expr {$slow / [llength $sinks]}] [expr {$fast / [llength $sinks]}]]
+  set count [llength $sinks]
+  dict set leaf_arrival $leaf [list [expr {$slow / $count}] [expr {$fast / $count}] [expr {$reach / $count}] $driver_x $driver_y]
 }
 
 set late 0
@@ -134,28 +150,27 @@ dict for {pin clocks} $arrivals {
   set best_slow [pin_arrival $pin slow]
   set fast [pin_arrival $pin fast]
   dict for {other times} $leaf_arrival {
-    lassign $times other_slow other_fast
-    set other_net [$block findNet $other]
-    set driver [$other_net getFirstOutput]
-    if {$other eq [$leaf getName] || $driver eq "NULL"} {
+    lassign $times other_slow other_fast other_reach driver_x driver_y
+    if {$other eq [$leaf getName]} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-    if {$distance > $leaf_move_reach || $other_slow > $best_slow - 4.0 || $other_fast > $fast} {
+    set wire [expr {$leaf_wire_delay * max(0.0, $distance - $other_reach)}]
+    if {$distance > $leaf_move_reach || $other_slow + $wire > $best_slow - 4.0 || $other_fast + $wire > $fast} {
       continue
     }
+    set other_net [$block findNet $other]
     if {[clock_root $other_net] ne $root} {
       continue
     }
     set best $other_net
-    set best_slow $other_slow
+    set best_slow [expr {$other_slow + $wire}]
   }
   if {$best ne ""} {
     $clock_iterm disconnect
     $clock_iterm connect $best
     incr moved_registers
-    puts [format "repair: %s from %s to %s, %+.1f to %+.1f ps of the mean at SS" $inst_name [$leaf getName] \
+    puts [format "repair: %s from %s to %s, %+.1f to about %+.1f ps of the mean at SS" $inst_name [$leaf getName] \
       [$best getName] $offset [expr {$best_slow - $clock_mean(slow)}]]
   }
 }
