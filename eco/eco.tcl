@@ -728,11 +728,93 @@ if {$setup_slack < $slvt_margin} {
     $swapped $slvt_margin $setup_slack $hold_slack]
 }
 
-# Repair only where the ECO's own paths fail
-# The repair is capped at what the change limit leaves, because repair_timing also works on
-# failing paths of the base that the ECO did not touch.
+# Give a master of the same cell one flavor faster or slower, or "" where the kit has none
+proc flavor_step {master_name step} {
+  global db
+  set flavors {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavors]} {
+    return ""
+  }
+  set master [$db findMaster $stem[lindex $flavors $index]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Give the worst slack in ps of one kind over the whole design
+proc design_slack {delay} {
+  return [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+}
+
+# Mend the design's last misses by flavor swaps on its worst paths, one cell at a time
+# A swap keeps the cell's footprint and pins, so the routing and the extracted parasitics
+# stand and no second route is needed. Setup takes the slowest stage of the worst path one
+# flavor faster, and hold the fastest stage one flavor slower. A swap that takes the other
+# check below zero, or below where it stood, is undone. Each swap of a base cell counts as a
+# resized instance, so the budget is what the change limit leaves.
+proc mend_by_flavor {delay budget} {
+  set other [expr {$delay eq "max" ? "min" : "max"}]
+  set step [expr {$delay eq "max" ? 1 : -1}]
+  set tried {}
+  set swaps 0
+  while {$swaps < $budget && [design_slack $delay] < 0} {
+    set other_before [expr {min(0.0, [design_slack $other])}]
+    set slack_before [design_slack $delay]
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    set best ""
+    set best_delay ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [expr {[$pin instance] eq [sta::top_instance] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
+      if {$previous ne "" && $inst ne "NULL" && [sta::pin_direction $pin] eq "output" && ![dict exists $tried [$inst getName]]} {
+        set stage [expr {$arrival - $previous}]
+        set faster [flavor_step [[$inst getMaster] getName] $step]
+        if {$faster ne "" && ($best eq "" || ($delay eq "max" ? $stage > $best_delay : $stage < $best_delay))} {
+          set best $inst
+          set best_delay $stage
+          set best_master $faster
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      break
+    }
+    dict set tried [$best getName] 1
+    set old_master [$best getMaster]
+    $best swapMaster $best_master
+    if {[design_slack $delay] <= $slack_before || [design_slack $other] < $other_before} {
+      $best swapMaster $old_master
+      continue
+    }
+    incr swaps
+    puts [format "eco: %s to %s, %s slack %+.1f to %+.1f ps" [$best getName] [$best_master getName] \
+      [expr {$delay eq "max" ? "setup" : "hold"}] $slack_before [design_slack $delay]]
+  }
+  return $swaps
+}
+
+# Mend the design's own misses after the ECO by flavor swaps
+# The full route moves the base's paths too, and the new cells load some of the base's nets.
+lassign [count_changes $block $base_cells] added removed resized moved
+set budget [expr {$change_limit - $added - $resized - $moved}]
+puts [format "eco: design setup %+.1f ps, hold %+.1f ps from extraction, %d instances left under the limit" \
+  [design_slack max] [design_slack min] $budget]
+set swaps [mend_by_flavor max $budget]
+incr swaps [mend_by_flavor min [expr {$budget - $swaps}]]
+set setup_slack [eco_slack max]
+set hold_slack [eco_slack min]
+puts [format "eco: %d flavor swaps, design setup %+.1f ps, hold %+.1f ps; ECO flops setup %+.1f ps, hold %+.1f ps" \
+  $swaps [design_slack max] [design_slack min] $setup_slack $hold_slack]
+
+# Repair what the swaps left
+# The repair is capped at what the change limit leaves, and it needs a second route.
 set repaired {}
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || [design_slack max] < 0 || [design_slack min] < 0} {
   lassign [layout_snapshot $block] round_cells round_pins
   lassign [count_changes $block $base_cells] added removed resized moved
   set used [expr {$added + $resized + $moved}]
@@ -742,11 +824,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     exit 1
   }
   global_route -start_incremental
-  if {$setup_slack < 0} {
+  if {[design_slack max] < 0} {
     repair_timing -setup -skip_pin_swap -repair_tns 100 -max_buffer_percent $percent
     lappend repaired setup
   }
-  if {$hold_slack < 0} {
+  if {[design_slack min] < 0} {
     repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $percent
     lappend repaired hold
   }
