@@ -27,9 +27,9 @@ Clock        Edge    ``func``          ``shift``    Notes
 
 The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
-insertion delay of each clock is in the Liberty views. In run 14 the mean
-arrival at the registers of ``clk`` was 379.6 ps at SS and 238.6 ps at FF,
-and that of ``ring_clk`` 132.5 ps and 77.6 ps. The ECO keeps the clock tree,
+insertion delay of each clock is in the Liberty views. In run 19 the mean
+arrival at the registers of ``clk`` was 379.4 ps at SS and 238.1 ps at FF,
+and that of ``ring_clk`` 132.7 ps and 77.7 ps. The ECO keeps the clock tree,
 so the ECO revision's arrivals differ only by the wires that it routed again.
 
 ============================== ============ ======================================================

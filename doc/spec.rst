@@ -940,28 +940,28 @@ the patch, as the flow does (Yosys with the Kogge-Stone adder map, then
 dont-use list). Its inputs come from flops, as in a lane. A whole-module
 difference is not what the ECO adds, because ABC maps the base's logic
 differently once the new logic is in the module. The script therefore also
-cuts the ECO logic out at the registers and nets that the base already has
-and maps it apart, as it will be added to the frozen netlist. An inverter
-that the cut leaves on a register input of the ECO logic is not counted,
-because the flop's QN output gives that value (105 a lane).
+cuts the ECO logic, with the hold of ``lowest_s7``, out at the registers and
+nets that the base already has and maps it apart, as it will be added to the
+frozen netlist. An inverter that the cut leaves on a register input of the
+ECO logic is not counted, because the flop's QN output gives that value (112
+a lane).
 
 ========================================================== ===================
 Mapping                                                    Cells
 ========================================================== ===================
 Base ``crm_set_choice``                                    1,566
-Patched ``crm_set_choice``                                 1,606 (40 more)
-ECO logic apart: 80 kit cells, 2 from ABC, 2 flops         84 a lane
+Patched ``crm_set_choice``                                 1,684 (118 more)
+ECO logic apart: 81 kit cells, 2 from ABC, 2 flops         85 a lane
 Whole design, base synthesis                               51,247
-Whole design, ``make eco-synth``                           52,040 (793 more)
+Whole design, ``make eco-synth``                           51,824 (577 more)
 ========================================================== ===================
 
-The two cells from ABC form ``keep``. The synthesis of the whole patched
-design keeps the 240 kit cells with their names and has 6 more flops, and ABC
-maps the base's logic to 547 more cells elsewhere. The physical ECO takes only
-the fan-in cones of the changed registers from that netlist. In each lane the
-fan-in of ``state``, ``h`` and ``stay2_s7`` holds the 80 kit cells and 51 or
-52 other cells, against 45 or 46 in the fan-in of ``state`` in the base
-synthesis.
+The synthesis of the whole patched design keeps the 243 kit cells with their
+names and has 6 more flops, and ABC maps the base's logic to 328 more cells
+elsewhere. The physical ECO takes only the fan-in cones of the changed
+registers (``state``, ``lowest_s7``, ``h`` and ``stay2_s7``) from that
+netlist, and reuses every gate of the base that computes the same function of
+the same nets.
 
 The same logic written as plain RTL was mapped apart in four forms, which
 ``eco/size`` keeps as patches on the kit-cell form:
@@ -969,32 +969,38 @@ The same logic written as plain RTL was mapped apart in four forms, which
 ================================================================ ==============
 ECO logic                                                        Cells a lane
 ================================================================ ==============
-Kit cells (chosen)                                               84
-AND-OR select, carry-save compare with ``m + 2P``                240
-AND-OR select, ``c_q <= limit_s6 + P`` as written                299
-AND-OR select, carry-save compare with ``limit_s6 + P``          222
-Indexed part-select, carry-save compare with ``m + 2P``          262
+Kit cells (chosen)                                               85
+AND-OR select, carry-save compare with ``m + 2P``                208
+AND-OR select, ``c_q <= limit_s6 + P`` as written                264
+AND-OR select, carry-save compare with ``limit_s6 + P``          229
+Indexed part-select, carry-save compare with ``m + 2P``          260
 ================================================================ ==============
 
-Among the plain forms, the carry-save compare with ``limit_s6`` maps 18 cells
-smaller, but it sits behind the limit adder, whose paths have the least slack
-in S6.
+Among the plain forms, the carry-save compare with ``m + 2P`` maps smallest,
+and none of them comes near the kit cells.
+
+The ECO stage copies more than the module mapped apart, because ABC maps the
+next value of ``state`` differently once ``keep`` depends on ``h``, and the
+copy reuses only the base's gates that compute the same function of the same
+nets. On run 14's layout (``make eco-trial``) the edit added 98 or 99 cells a
+lane and swept 19 or 20 of the base's gates:
 
 ================================================ ========== ============
 Changed instances                                Per lane   Three lanes
 ================================================ ========== ============
-New logic and its two flops                      84         252
-Inverter for ``first_s7``, which the base lacks  1          3
+Kit cells and the two new flops                  83         249
+Gates copied from the netlist, most of them for  15 or 16   46
+the next value of ``state``
 Clock hook-up to existing leaves                 0          0
 Scan hook-up into existing chains                0          0
-Hold buffers, one for each new flop (margin)     2          6
-Setup repair, 10% of the new cells (margin)      9          27
-Total                                            96         288
+Total added by the edit                                     295
+Left for hold and setup repair                              5
 Limit                                                       300
 ================================================ ========== ============
 
-The kit-cell form fits the limit with 12 instances to spare. Cells that
-legalization moves to make room are not counted here. A cheaper form that
+The kit-cell form fits the limit with 5 instances to spare. Legalization
+moves only new cells, so it adds nothing to the count, and a change of a new
+cell's Vt or size costs nothing either. A cheaper form that
 doubles ``P`` at the input of the S6 limit adder, for every set, would need
 only about 12 two-input selects a lane. Its select, however, is the next value
 of ``h``, which depends on the S7 decision of the previous pixel. In run 10
@@ -1002,16 +1008,13 @@ that decision is ready about 420 ps after the clock edge in lane 0, and the
 limit adder and compares behind it take about 490 ps, more than the 817 ps
 that the period leaves together.
 
-The first layout of the ECO (run 15) does not close this form. The edit
-added 284 cells, more than the 252 planned, because the changed ``state``
-and ``h`` cones brought 38 cells that the base's gates did not match. Routed
-and extracted, the compare into ``stay2_s7`` missed setup at SS by 237.8 ps,
-against the 246.7 ps of slack that the unwired estimate gave. The form fits
-the limit by count, but it does not yet meet timing once placed, and the 16
-instances that the edit leaves cannot repair it. Run 16 moved each new cell
-toward the cells on its nets and missed by 269.2 ps, so the compare itself is
-too slow with its wires. A faster carry-out, or a form that starts the
-compare earlier in S6, is the next step.
+The first layouts of the ECO (runs 15 and 16) selected ``q`` between
+``lowest_s7`` and the state by ``valid_s7``. Routed and extracted, the compare
+into ``stay2_s7`` missed setup at SS by 237.8 and 269.2 ps, because the select
+waited about 420 ps for the lane's shared valid register and a reused
+inverter before its AO22 drove 26 inputs. Holding ``lowest_s7`` removes that
+select, and run 18 routed the ECO on run 17's layout with its own flops at
++2.9 ps after six copied gates went to SLVT (*Runs*, run 18).
 
 The frozen design's RTL and scripts stay as they are. The ECO is a script on
 the frozen database, with its RTL and test changes as a patch in ``eco/``.

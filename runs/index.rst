@@ -27,6 +27,9 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 14  routed, repaired, GDS; sign-off     f29786d +10.1      0.0       -10.9  0        0     7,764.3       Run 14: closure pass with scan order, port buffers and repair on the routed layout
 15  ECO on run 14's layout, stopped    f29786d -237.8     not meas. -10.5  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
 16  ECO again, cells toward their nets  7dedaa0 -269.2     not meas. -11.2  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
+17  repair, nearby leaves; sign-off     b9957bf +2.9       0.0       +3.3   0        0     7,766.6       Run 17: repair with port registers moved to nearby leaves and a hold margin for the reroute
+18  ECO with a held lowest_s7           0a7d8f8 -5.2       -28.3     +1.1   n/a      0     not measured  Run 18: the ECO with a held lowest_s7, on run 17's layout
+19  repair, leaf wire counted           d453182 +4.3       0.0       +5.3   0        0     7,766.6       Run 19: port register moves with the clock wire counted
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the

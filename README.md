@@ -149,6 +149,7 @@ threads. Each step can also be run alone:
 | `make eco-proof` | proves the ECO's restructured form and shows three broken copies failing |
 | `make eco-size` | maps the ECO logic and counts its cells per lane |
 | `make eco-synth` | synthesizes the patched RTL (`build/eco/flow/results/crm/1_synth.v`) |
+| `make eco-trial` | runs the ECO's edit and placement only and times its paths on the placement estimate |
 | `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`) |
 | `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` |
 | `make signoff` | both revisions on a fresh build, and the full sign-off |
