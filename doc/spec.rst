@@ -397,10 +397,16 @@ estimate and missed it after extraction. Detailed routing runs to 64 passes.
 A repair stage then works on the routed layout. It extracts the layout in a
 session of its own, because extraction drops the router's patches from the
 wires in memory. It reads the parasitics into both corners and moves each
-register on a port path that arrives more than 30 ps after the mean clock
-arrival to the net above its leaf buffer. It then repairs slew, load, setup
-and hold with margins of 10%, 10% and 3 ps, and legalizes with every
-unchanged cell locked, so that only new and resized cells move. The changed
+register on a port path that arrives more than 38 ps after the mean clock
+arrival at SS to another leaf of the same clock gate within 40 um, where it
+would arrive at least 4 ps earlier at SS and no later at FF. The arrival on
+the other leaf is that leaf's mean plus 0.17 ps for every um that the
+register lies further from the leaf's driver than the leaf's own registers
+do, the clock wire's cost measured in run 17. It then repairs slew, load and
+setup with margins of 10% and 10%, and hold with a margin of 12 ps, because
+the full route that follows moved hold by up to 14 ps in run 14. It
+legalizes with every unchanged cell locked, so that only new and resized
+cells move. The changed
 nets get new guides from an incremental global route. Every signal wire is
 then removed and the layout is routed again from the guides, because a route
 of the changed nets alone, next to the wires that stay, left shorts that the
@@ -445,7 +451,7 @@ arrival to the earliest, nearest neighbour first inside a leaf. Every hop
 between leaves then goes to an equal or earlier clock and needs no hold
 buffer. A hop inside a leaf can still need one where the capturing flop lies
 further down the leaf's wire, and run 14 kept 2,972 such buffers of its
-4,337. Shift setup has the 10 ns period of ``shift``.
+4,337 (run 19: 4,369 in all). Shift setup has the 10 ns period of ``shift``.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean arrival at the registers, and setup and hold are repaired
@@ -453,7 +459,7 @@ at SS and FF with a hold margin of 15 ps. The margin is the measured error of
 the router's estimate at FF. On the 200 worst hold endpoints of run 10,
 extraction was 4.7 ps worse than the estimate on average and 15.1 ps worse at
 the tenth percentile. The repair on the routed layout covers the rest with
-3 ps.
+12 ps.
 
 Budgets
 -------
