@@ -429,28 +429,6 @@ foreach lane $lanes {
   puts "eco: lane $lane [dict size $loop_cells] loop cells and the history flop beside the state flops"
 }
 
-set targets {}
-foreach inst $new_cells {
-  dict set targets [$inst getName] [$inst getLocation]
-}
-legalize $block $base_cells
-
-# Give how far legalization moved the new cells of each lane from where their nets pulled them
-foreach lane $lanes {
-  set total 0.0
-  set farthest 0.0
-  set cells [concat [dict get $new_flops $lane] [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]]
-  foreach inst $cells {
-    lassign [dict get $targets [$inst getName]] target_x target_y
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
-    set total [expr {$total + $distance}]
-    set farthest [expr {max($farthest, $distance)}]
-  }
-  puts [format "eco: lane %s legalization moved %d new cells %.1f um on average, %.1f um at most" \
-    $lane [llength $cells] [expr {$total / [llength $cells]}] $farthest]
-}
-
 # Connect each new input to the nearest copy of its signal in the base's buffer trees
 # The cones map a signal to the net at the root of its buffers, such as the lanes' core reset,
 # where a trial hung ten new loads across the three lanes on the input of the reset tree. A hold
@@ -507,6 +485,79 @@ foreach inst $new_cells {
   }
 }
 puts "eco: $reconnected inputs of new cells moved to a nearer copy of their signal"
+
+# Buffer each far input of the new cells that a register drives
+# A new input far from the register that drives it hangs a long wire on the register's own
+# paths. In run 20 the history logic of lane 2 put 112 um of wire on the lane's valid register,
+# 110 um from the state flops, and its path to the mask table then missed by 59.9 ps. A buffer
+# beside the register now drives all of that register's far new inputs.
+set far_reach 50.0
+set cell_lane {}
+foreach lane $lanes {
+  foreach inst [concat [dict get $new_flops $lane] [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]] {
+    dict set cell_lane [$inst getName] $lane
+  }
+}
+set far_inputs {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $far_reach} {
+      dict lappend far_inputs [$net getName] $iterm
+    }
+  }
+}
+set far_buffers 0
+dict for {name iterms} $far_inputs {
+  set net [$block findNet $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] [fresh_name cell]]
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [fresh_name net]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set lane [dict get $cell_lane [[[lindex $iterms 0] getInst] getName]]
+  dict lappend built_cells $lane $buffer
+  lappend new_cells $buffer
+  incr far_buffers
+}
+global_connect
+puts "eco: $far_buffers buffers for [dict size $far_inputs] registers with new inputs more than [format %.0f $far_reach] um away"
+
+set targets {}
+foreach inst $new_cells {
+  dict set targets [$inst getName] [$inst getLocation]
+}
+legalize $block $base_cells
+
+# Give how far legalization moved the new cells of each lane from where their nets pulled them
+foreach lane $lanes {
+  set total 0.0
+  set farthest 0.0
+  set cells [concat [dict get $new_flops $lane] [expr {[dict exists $built_cells $lane] ? [dict get $built_cells $lane] : {}}]]
+  foreach inst $cells {
+    lassign [dict get $targets [$inst getName]] target_x target_y
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
+    set total [expr {$total + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "eco: lane %s legalization moved %d new cells %.1f um on average, %.1f um at most" \
+    $lane [llength $cells] [expr {$total / [llength $cells]}] $farthest]
+}
 
 # Stop before routing when the edit alone is over the change limit
 foreach lane $lanes {
@@ -697,7 +748,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_con
 route_released $block 1
 check_antennas
 
-# Extract the routed layout in a session of its own, and time it at both corners
+# Extract the routed layout in a session of its own
 # Extraction drops the router's patches from the wires in memory, so this session writes its
 # database first and lets another session extract it. The copy has a name of its own, so it
 # stays for inspection when a later step stops the stage and make deletes 6_eco.odb.
@@ -709,158 +760,26 @@ puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
 puts $file "write_spef $eco_dir/6_eco.spef"
 close $file
 exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
-read_spef -corner slow $eco_dir/6_eco.spef
-read_spef -corner fast $eco_dir/6_eco.spef
 
-set setup_slack [eco_slack max]
-set hold_slack [eco_slack min]
-puts [format "eco: ECO flops setup %+.1f ps, hold %+.1f ps; design WNS %.1f ps, hold WNS %.1f ps from extraction" \
-  $setup_slack $hold_slack [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-# Give the copied gates on the ECO's tight paths the fastest Vt when those paths miss
-# A flavor swap keeps every pin and wire, so the routed layout and its parasitics stand, and
-# a new gate's flavor costs nothing under the change limit. The base's cells keep their own.
-if {$setup_slack < $slvt_margin} {
-  set swapped [swap_copied_gates $slvt_margin]
-  set setup_slack [eco_slack max]
-  set hold_slack [eco_slack min]
-  puts [format "eco: %d copied gates with less than %.0f ps of setup slack in SLVT, ECO flops setup %+.1f ps, hold %+.1f ps" \
-    $swapped $slvt_margin $setup_slack $hold_slack]
-}
-
-# Give a master of the same cell one flavor faster or slower, or "" where the kit has none
-proc flavor_step {master_name step} {
-  global db
-  set flavors {R L SL}
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavor]} {
-    return ""
-  }
-  set index [expr {[lsearch -exact $flavors $flavor] + $step}]
-  if {$index < 0 || $index >= [llength $flavors]} {
-    return ""
-  }
-  set master [$db findMaster $stem[lindex $flavors $index]]
-  return [expr {$master eq "NULL" ? "" : $master}]
-}
-
-# Give the worst slack in ps of one kind over the whole design
-proc design_slack {delay} {
-  return [expr {[sta::worst_slack_cmd $delay] * 1e12}]
-}
-
-# Mend the design's last misses by flavor swaps on its worst paths, one cell at a time
-# A swap keeps the cell's footprint and pins, so the routing and the extracted parasitics
-# stand and no second route is needed. Setup takes the slowest stage of the worst path one
-# flavor faster, and hold the fastest stage one flavor slower. A swap that takes the other
-# check below zero, or below where it stood, is undone. Each swap of a base cell counts as a
-# resized instance, so the budget is what the change limit leaves.
-proc mend_by_flavor {delay budget} {
-  set other [expr {$delay eq "max" ? "min" : "max"}]
-  set step [expr {$delay eq "max" ? 1 : -1}]
-  set tried {}
-  set swaps 0
-  while {$swaps < $budget && [design_slack $delay] < 0} {
-    set other_before [expr {min(0.0, [design_slack $other])}]
-    set slack_before [design_slack $delay]
-    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-    set best ""
-    set best_delay ""
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set inst [expr {[$pin instance] eq [sta::top_instance] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
-      if {$previous ne "" && $inst ne "NULL" && [sta::pin_direction $pin] eq "output" && ![dict exists $tried [$inst getName]]} {
-        set stage [expr {$arrival - $previous}]
-        set faster [flavor_step [[$inst getMaster] getName] $step]
-        if {$faster ne "" && ($best eq "" || ($delay eq "max" ? $stage > $best_delay : $stage < $best_delay))} {
-          set best $inst
-          set best_delay $stage
-          set best_master $faster
-        }
-      }
-      set previous $arrival
-    }
-    if {$best eq ""} {
-      break
-    }
-    dict set tried [$best getName] 1
-    set old_master [$best getMaster]
-    $best swapMaster $best_master
-    if {[design_slack $delay] <= $slack_before || [design_slack $other] < $other_before} {
-      $best swapMaster $old_master
-      continue
-    }
-    incr swaps
-    puts [format "eco: %s to %s, %s slack %+.1f to %+.1f ps" [$best getName] [$best_master getName] \
-      [expr {$delay eq "max" ? "setup" : "hold"}] $slack_before [design_slack $delay]]
-  }
-  return $swaps
-}
-
-# Mend the design's own misses after the ECO by flavor swaps
-# The full route moves the base's paths too, and the new cells load some of the base's nets.
+# Time and mend the routed layout in a session of its own
+# This session holds the placement estimate, and swaps here left some nets on estimated
+# values among the extracted ones (run 20: hold -7.4 ps here against +4.7 ps in a session of
+# its own). The mend session reads only the extraction.
 lassign [count_changes $block $base_cells] added removed resized moved
-set budget [expr {$change_limit - $added - $resized - $moved}]
-puts [format "eco: design setup %+.1f ps, hold %+.1f ps from extraction, %d instances left under the limit" \
-  [design_slack max] [design_slack min] $budget]
-set swaps [mend_by_flavor max $budget]
-incr swaps [mend_by_flavor min [expr {$budget - $swaps}]]
-set setup_slack [eco_slack max]
-set hold_slack [eco_slack min]
-puts [format "eco: %d flavor swaps, design setup %+.1f ps, hold %+.1f ps; ECO flops setup %+.1f ps, hold %+.1f ps" \
-  $swaps [design_slack max] [design_slack min] $setup_slack $hold_slack]
-
-# Repair what the swaps left
-# The repair is capped at what the change limit leaves, and it needs a second route.
-set repaired {}
-if {$setup_slack < 0 || $hold_slack < 0 || [design_slack max] < 0 || [design_slack min] < 0} {
-  lassign [layout_snapshot $block] round_cells round_pins
-  lassign [count_changes $block $base_cells] added removed resized moved
-  set used [expr {$added + $resized + $moved}]
-  set percent [expr {max(0.0, 100.0 * ($change_limit - $used) / [llength [$block getInsts]])}]
-  if {$percent <= 0} {
-    puts "eco: ERROR the ECO's paths need repair, and the change limit leaves no room for it"
-    exit 1
+set file [open $eco_dir/eco_mend_inputs.tcl w]
+puts $file [list set eco_endpoints $eco_endpoints]
+puts $file [list set copied_gates [lmap inst [concat {*}[dict values $built_cells]] {$inst getName}]]
+puts $file [list set eco_changes [list $added $removed $resized $moved]]
+puts $file [list set routed_net_count [dict size $routed_nets]]
+close $file
+set status [catch {exec openroad -exit -no_splash -threads 4 $script_dir/eco_mend.tcl > $eco_dir/logs/6_eco_mend.log 2>@1}]
+foreach line [split [read [set log [open $eco_dir/logs/6_eco_mend.log]]] "\n"] {
+  if {[string match "eco: *" $line]} {
+    puts $line
   }
-  global_route -start_incremental
-  if {[design_slack max] < 0} {
-    repair_timing -setup -skip_pin_swap -repair_tns 100 -max_buffer_percent $percent
-    lappend repaired setup
-  }
-  if {[design_slack min] < 0} {
-    repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $percent
-    lappend repaired hold
-  }
-  legalize $block $round_cells
-
-  # Stop before the second route when the repair took the change over the limit
-  lassign [count_changes $block $base_cells] added removed resized moved
-  set changes [expr {$added + $moved + $resized}]
-  puts "eco: $added cells added, $removed removed, $resized resized, $moved moved after repair"
-  if {$changes > $change_limit} {
-    puts "eco: ERROR $changes changed instances after repair, over the limit of $change_limit"
-    exit 1
-  }
-  foreach name [release_nets $block $round_cells $round_pins] {
-    dict set routed_nets $name 1
-  }
-  global_route -end_incremental
-  global_connect
-  route_released $block 2
-  check_antennas
 }
-puts "eco: repair [expr {[llength $repaired] ? [join $repaired " and "] : "not needed"}]"
-
-# Count the changes against the base
-lassign [count_changes $block $base_cells] added removed resized moved
-set changes [expr {$added + $moved + $resized}]
-puts "eco: $added cells added, $removed removed, $resized resized, $moved moved; [dict size $routed_nets] nets changed"
-puts "eco: $changes changed instances against the limit of $change_limit"
-if {$changes > $change_limit} {
-  puts "eco: ERROR $changes changed instances, over the limit of $change_limit"
+close $log
+if {$status} {
+  puts "eco: ERROR the mend session failed, see $eco_dir/logs/6_eco_mend.log"
   exit 1
 }
-
-write_db $eco_dir/6_eco.odb
-puts "eco: wrote $eco_dir/6_eco.odb"

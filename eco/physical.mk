@@ -12,7 +12,7 @@ ECO_THREADS ?= 4
 ECO_TRIAL ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_leaves.tcl scripts/clock_report.tcl \
+ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
   $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
 
 ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
