@@ -12,8 +12,7 @@ clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
-run 14 and the ECO revision's from run 15 (``runs/``). Neither revision has
-passed sign-off. The open items are listed in ``signoff/pending``.
+run 19 and the ECO revision's from run 21 (``runs/``). ECO_INTEGRATION
 
 Clocks
 ------
@@ -103,8 +102,8 @@ The specification's static IR-drop limit is 2% per rail, 14 mV at the typical
 corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
-0.3 mW while idle. Sign-off measured 59.94 mW at the sustained workload in
-run 14, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
+0.3 mW while idle. Sign-off measured 59.92 mW at the sustained workload in
+run 19, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
 from the bump points that the specification describes.
 
 Scan

@@ -526,7 +526,7 @@ The first synthesis at six sets, the fewest that the requirements allow,
 gave 51,247 cells, against about 37,500 in the table above, and the placed
 design holds more buffers than planned. The estimate of about 48,000 placed
 cells cannot be reached without dropping function, so the planned size is
-corrected to the measured figures of run 14:
+corrected to the measured figures of runs 14 and 19:
 
 =============================== ================== ======================
 Part                            First estimate     Corrected plan
@@ -537,10 +537,10 @@ Clock tree                      about 5,000 to     about 1,000
                                 8,000 with repair
 Hold buffers                    about 4,200        about 4,300
 Buffers of routing repair                          about 900
-Placed                          about 48,000       about 58,000 (57,879)
+Placed                          about 48,000       about 58,000 (57,911)
 =============================== ================== ======================
 
-Sign-off counts 48,735 cells without buffers and ties in run 14's layout,
+Sign-off counts 48,735 cells without buffers and ties in the layouts of runs 14 and 19,
 close to the first estimate. The buffers make up the difference.
 
 Static IR drop
@@ -988,7 +988,7 @@ and none of them comes near the kit cells.
 The ECO stage copies more than the module mapped apart, because ABC maps the
 next value of ``state`` differently once ``keep`` depends on ``h``, and the
 copy reuses only the base's gates that compute the same function of the same
-nets. On run 14's layout (``make eco-trial``) the edit added 98 or 99 cells a
+nets. On run 19's layout (``make eco-trial``) the edit added 99 or 100 cells a
 lane and swept 19 or 20 of the base's gates:
 
 ================================================ ========== ============
@@ -997,16 +997,20 @@ Changed instances                                Per lane   Three lanes
 Kit cells and the two new flops                  83         249
 Gates copied from the netlist, most of them for  15 or 16   46
 the next value of ``state``
+Buffers beside registers with far new inputs     0 to 2     3
 Clock hook-up to existing leaves                 0          0
 Scan hook-up into existing chains                0          0
-Total added by the edit                                     295
-Left for hold and setup repair                              5
+Total added by the edit                                     298
+Left for flavor swaps of the base's cells                   2
 Limit                                                       300
 ================================================ ========== ============
 
-The kit-cell form fits the limit with 5 instances to spare. Legalization
+The kit-cell form fits the limit with 2 instances to spare. Legalization
 moves only new cells, so it adds nothing to the count, and a change of a new
-cell's Vt or size costs nothing either. A cheaper form that
+cell's Vt or size costs nothing either. A register that drives a new input
+more than 50 um away gets a buffer beside it, so that the new wire does not
+load the register's own paths (lane 2's valid register lies 110 um from the
+lane's state flops). A cheaper form that
 doubles ``P`` at the input of the S6 limit adder, for every set, would need
 only about 12 two-input selects a lane. Its select, however, is the next value
 of ``h``, which depends on the S7 decision of the previous pixel. In run 10
@@ -1028,3 +1032,42 @@ Its flops join existing clock leaves and scan chains, and at most 300
 instances may be added, moved or resized. It has its own sign-off
 configuration, ``signoff/crm_eco.toml``, with the same limits, a
 ``[frozen]`` table and its own targets.
+
+Physical ECO
+^^^^^^^^^^^^
+
+``make eco-layout`` runs ``eco/eco.tcl`` on the base's final database and the
+patched netlist. The stage takes out the fill and copies the fan-in cones of
+the new and changed registers from the netlist, reusing every gate of the
+base with the same function of the same nets, and sweeps the gates that then
+drive nothing. The two new flops of each lane take the state flops' scan
+master and join the lane's gated tree: ``h`` on the leaf of the state flop
+nearest the state flops' centre, and ``stay2_s7``, which ends the compare, on
+the leaf within 25 um whose clock arrives latest on the base's extraction.
+Both go into the scan chain right after that state flop.
+
+The new cells are pulled ten times toward the cells on their nets. The cells
+of the next value of ``state`` and ``h`` and the history flop then go back
+to the centre of the state flops, because they close the loop. Each new input
+moves to the nearest copy of its signal in the base's buffer trees, and a
+register that drives a new input more than 50 um away gets a ``BUFx4`` beside
+it. Legalization runs with every unchanged cell locked. Copied gates on paths
+with less than 200 ps of setup slack on the placement estimate go to SLVT,
+and the whole layout is routed again from its guides.
+
+A session of its own extracts the routed layout, and another times it on
+that extraction alone (``eco/eco_mend.tcl``). There, copied gates on paths
+with less than 50 ps of setup slack go to SLVT, and misses of the whole
+design are mended by taking the slowest stage of the worst setup path one
+flavor faster, or the fastest stage of the worst hold path one flavor slower,
+one cell at a time, within what the change limit leaves. A flavor swap keeps
+the footprint and the pins, so it needs no new route. The stage stops with an
+error when the count passes 300 or a miss remains. ``eco/eco_final.tcl`` then
+fills the rows, writes the database, DEF and netlist, extracts the layout
+again and reports timing, the clock tree and the set-choice loop.
+
+``make eco-trial`` runs the stage up to routing and reports the ECO's paths
+on the placement estimate, which is how changes of the patch or the stage are
+judged before a full route. That estimate gave +203.3 ps into ``stay2_s7``
+where run 18's extraction gave -37.9 ps before its last swaps, so only large
+differences between trials mean much.

@@ -55,3 +55,18 @@ Hold WNS, SS and FF                +4.8 ps           +5.3 ps
 Port registers at SS               -20.3 to +42.5 ps -19.3 to +40.1 ps
 Port registers at FF               -13.2 to +41.6 ps -12.5 to +40.7 ps
 ================================== ================= =================
+
+Sign-off
+--------
+
+``signoff run signoff/crm.toml --record`` on this layout ended::
+
+    figures: ... setup_slack_ns=0.004278 hold_slack_ns=0.004318 ... power_mw=59.924 ...
+    SIGNOFF PASS crm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew read 39.9 ps at SS and 40.6 ps at TT and FF (lane 0's ``pattern[3]``), clock pin
+slew 32.7 ps at TT, hold 15.1, 12.9 and 4.3 ps at SS, TT and FF, and mutants 86.7% (control
+90%). The own checks on the same layout passed: scan shift through the eight chains, SLVT at
+7.1% of 57,911 cells, utilization 52.0% over the L at synthesis, the pin order, and the
+hold buffer classes (4,369 in all). The four-state run and the bench figures read only the
+RTL, and passed on it with run 17's layout (latency 14 cycles, 1,188.1 Mpixel/s).

@@ -29,7 +29,8 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 16  ECO again, cells toward their nets  7dedaa0 -269.2     not meas. -11.2  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
 17  repair, nearby leaves; sign-off     b9957bf +2.9       0.0       +3.3   0        0     7,766.6       Run 17: repair with port registers moved to nearby leaves and a hold margin for the reroute
 18  ECO with a held lowest_s7           0a7d8f8 -5.2       -28.3     +1.1   n/a      0     not measured  Run 18: the ECO with a held lowest_s7, on run 17's layout
-19  repair, leaf wire counted           d453182 +4.3       0.0       +5.3   0        0     7,766.6       Run 19: port register moves with the clock wire counted
+19  repair, leaf wire counted; sign-off d453182 +4.3       0.0       +4.3   0        0     7,766.6       Run 19: port register moves with the clock wire counted
+20  ECO on run 19, stopped              d969855 -59.9      not meas. +4.7   n/a      0     not measured  Run 20: the ECO on run 19's layout, stopped on the change limit
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the

@@ -5,40 +5,29 @@ laser-projector DLP controller. Its three lanes, one per color, each take one
 12-bit pixel per cycle at 1,188 MHz and return a 24-subfield bit pattern to
 the bit-plane formatter 14 cycles later. Tables and settings load through a
 daisy-chained register ring on its own 100 MHz clock. The block is flat, in
-ASAP7, with 18 SRAM macros and 57,879 placed cells on an L-shaped outline
+ASAP7, with 18 SRAM macros and 57,911 placed cells on an L-shaped outline
 whose notch holds the formatter's buffer. It comes in two revisions: the base,
 and an ECO revision in which the switching penalty doubles when the previous
 pixel itself changed set.
 
 ![Routed layout of crm](runs/img/layout.png)
 
-The picture shows run 14's routed layout, drawn by `flow/scripts/picture.tcl`
+The picture shows run 19's routed layout of the base, drawn by `flow/scripts/picture.tcl`
 (`make pnr-pictures`). SRAMs are grey-blue and the notch is dark grey. Lanes
 0, 1 and 2 are red, green and blue: named registers in a light shade,
 candidate and set-choice logic in a dark one. The ring station is purple,
 other cells orange, filler and taps are left out, and the candidate regions
-of the floorplan are pale yellow. The congestion map of the same run's global
-route is `runs/img/congestion.png`.
+of the floorplan are pale yellow. The congestion map of the global route that
+runs 14 to 19 share is `runs/img/congestion.png`.
 
-The design is not signed off, and no release has been made.
+The base is signed off. Run 19 (flow at commit d453182) gave SIGNOFF PASS with
+`signoff run signoff/crm.toml --record`: 28 checks passed, with setup +4.3 ps at SS, hold
++4.3 ps at FF, port register skew 39.9 ps at SS against 42.1 ps, clock pin slew 32.7 ps at
+TT, 59.92 mW and 1.84% of IR drop. Every own check passes on that layout (scan shift of the
+eight chains, four-state run, bench figures, SLVT share, utilization, pin order). The
+pending list is empty.
 
-Run 14 (flow at commit f29786d) routed the base at full size with the new repair on the
-routed layout. `signoff run signoff/crm.toml --record` ended in SIGNOFF FAIL with 25 checks
-passed, among them setup (+10.1 ps at SS), DRC, LVS, routing, equivalence, RTL and gate
-simulation, crossings, power (59.94 mW), IR drop (1.84%), mutants and coverage. Hold
-(-10.9 ps at FF on 10 endpoints), port register skew (64.0 ps at FF against 42.1 ps) and
-clock pin slew (259.9 ps at TT on 41 pins of lane 0's output registers) failed, and
-electrical failed only because run 10's pending rows for data slew and port buffers no
-longer matched a miss. The pending list now holds the three open checks with their figures
-and causes, and a repeat of slack, clocks and electrical on the same layout gave OPEN, OPEN
-and PASS. The skew and slew misses come from a port-register move of the repair stage,
-which made them worse and must be bounded by distance.
-
-The ECO revision's logic is built and proved, and its bench passes with mutants. Its
-hand-mapped form plans 84 changed instances a lane. Its layout is not finished. Runs 15
-and 16 added 284 cells and routed clean, but the new compare missed setup at SS by 237.8 ps
-and 269.2 ps, with only 16 instances left under the limit for repair, and neither run kept
-a database.
+ECO_STATUS
 
 ## RTL freeze
 
@@ -63,22 +52,25 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +10.1 ps at SS, +164.8 ps at TT, +229.8 ps at FF | -237.8 ps (run 15) and -269.2 ps (run 16) at SS on the new compare; no database kept | run 14, f29786d; ECO run 15, f29786d |
-| Hold | met at SS and FF, 10 ps uncertainty | -3.8 ps at SS, -2.0 ps at TT, -10.9 ps at FF (1, 2 and 10 endpoints) | -10.5 ps, before repair | run 14, f29786d; ECO run 15, f29786d |
-| Scan shift | 100 MHz | setup +273.1 ps at SS, hold as above | not measured | run 14, f29786d |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC | run 14, f29786d |
-| Port register skew | within 5% of the period of the mean | 44.0 ps at SS, 64.0 ps at FF against 42.1 ps | not measured | run 14, f29786d |
-| Clock pin slew at TT | at most 60 ps | 259.9 ps on 41 pins of lane 0's output registers | not measured | run 14, f29786d |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 14, f29786d; ECO bench ae8a117 |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | run 10, 93ef71d |
-| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof`, ae8a117 |
-| Recurrence setup slack | at least 150 ps kept in the base | +318.3, +369.2, +411.4 ps in lanes 0, 1, 2 at SS | not measured | run 14, f29786d |
-| SLVT cells | at most 25% | 7.1% of 57,879 cells | not measured | run 14 |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.94 mW, SRAMs at 2.5 mW | not measured | run 14, f29786d |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 router violations; GDS not written | run 14, f29786d |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline | run 14, f29786d |
-| Placed cells | about 48,000, corrected to about 58,000 | 57,879 (48,735 without buffers and ties), 4,337 hold buffers | 52,040 synthesized (793 more than the base) | run 14, f29786d |
-| ECO size | at most 300 instances added, moved or resized | n/a | 284 added by the edit (84 a lane planned), before repair | run 15, f29786d |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.3 ps at SS, +164.1 ps at TT, +229.7 ps at FF | E_SETUP | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Hold | met at SS and FF, 10 ps uncertainty | +15.1 ps at SS, +12.9 ps at TT, +4.3 ps at FF | E_HOLD | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Scan shift | 100 MHz | setup +269.8 ps at SS, hold as above; 8 chains shift in simulation | E_SHIFT | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; E_SDC | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Port register skew | within 5% of the period of the mean | 39.9 ps at SS, 40.6 ps at TT and FF against 42.1 ps | E_SKEW | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Clock pin slew at TT | at most 60 ps | 32.7 ps | E_SLEW | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 19, ddc3340; ECO bench, E_COMMIT |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures, run 19; ECO bench, E_COMMIT |
+| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, E_COMMIT |
+| Recurrence setup slack | at least 150 ps kept in the base | +316.3, +370.6, +410.9 ps in lanes 0, 1, 2 at SS | E_LOOP | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| SLVT cells | at most 25% | 7.1% of 57,911 cells | E_VT | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.92 mW, SRAMs at 2.5 mW | E_IR | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | E_DRC | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | E_OUTLINE | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Placed cells | about 48,000, corrected to about 58,000 | 57,911 (48,735 without buffers and ties), 4,369 hold buffers | E_CELLS | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| ECO size | at most 300 instances added, moved or resized | n/a | E_SIZE | base run 19, ddc3340; ECO run 21, E_COMMIT |
+
+The base's figures are sign-off's on run 19 (flow of commit d453182, recorded in commit
+ddc3340), and the own checks' on the same layout.
 
 The estimate of about 48,000 placed cells is the requirements'. The specification corrects
 it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
