@@ -23,12 +23,14 @@ export TMPDIR := /tmp
 # its settings change, so an edit that leaves a file as it was rebuilds nothing.
 # A stage lists them in <stage>_inputs and <stage>_settings.
 .PHONY: FORCE
-$(STAMP_DIR)/%.sha: FORCE
+# The rule serves every stamp folder, so that the views of the ECO revision keep stamps of
+# their own without moving the base's.
+%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $($*_inputs) /dev/null; echo '$($*_settings)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$*: inputs changed"; fi
+	@{ sha256sum $($(notdir $*)_inputs) /dev/null; echo '$($(notdir $*)_settings)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(notdir $*): inputs changed"; fi
 
-.PRECIOUS: $(STAMP_DIR)/%.sha
+.PRECIOUS: %.sha
 
 # Physical stages, hand-off views and the project's own checks
 -include flow/physical.mk
@@ -106,8 +108,8 @@ FINAL_STAGES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 OWN_CHECKS := check-scan-shift check-four-state check-bench-figures check-vt check-utilization clock-report
 
 # The ECO revision follows the base, on the base's final database, with the same checks.
-ECO_VIEWS_VARS := VIEWS_ODB=build/eco/pnr/6_final.odb VIEWS_DIR=build/eco/views STAMP_DIR=build/eco/stamps \
-  SYNTH_ODB=build/eco/flow/results/crm/1_synth.odb
+ECO_VIEWS_VARS := VIEWS_ODB=build/eco/pnr/6_final.odb VIEWS_DIR=build/eco/views VIEWS_STAMP_DIR=build/eco/stamps \
+  CHECK_SYNTH_ODB=build/eco/flow/results/crm/1_synth.odb
 ECO_CHECK_VARS := CHECKS_DIR=build/eco/checks SCAN_NETLIST=build/eco/pnr/6_final.v \
   SCAN_CHAINS=build/eco/pnr/5_scan_chains.txt
 

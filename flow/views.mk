@@ -3,6 +3,8 @@
 VIEWS_ODB ?= build/pnr/6_final.odb
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
+VIEWS_STAMP_DIR ?= $(STAMP_DIR)
+CHECK_SYNTH_ODB ?= $(SYNTH_ODB)
 VIEWS_SCRIPTS := flow/scripts
 VIEWS_COMMON := $(VIEWS_SCRIPTS)/views_load.tcl $(VIEWS_SCRIPTS)/settings.tcl $(VIEWS_SCRIPTS)/load.tcl
 VIEWS_MEAN_ARRIVAL := /opt/signoff/sdc.tcl
@@ -46,34 +48,34 @@ views_netlist_inputs := $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_netlist.tcl $(VIEWS_
 views_netlist_settings := $(VIEWS_DIR)
 views_spef_inputs := $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_spef.tcl $(VIEWS_COMMON) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 views_spef_settings := $(VIEWS_DIR) $(FLOW_HOME)
-views_liberty_inputs := $(STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_liberty.tcl $(VIEWS_COMMON) \
+views_liberty_inputs := $(VIEWS_STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_liberty.tcl $(VIEWS_COMMON) \
   constraints/crm_func.sdc $(VIEWS_MEAN_ARRIVAL)
 views_liberty_settings := $(VIEWS_DIR) $(FLOW_HOME)
-views_sdc_func_inputs := $(STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_COMMON) \
+views_sdc_func_inputs := $(VIEWS_STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_COMMON) \
   constraints/crm_func.sdc $(VIEWS_MEAN_ARRIVAL)
 views_sdc_func_settings := $(VIEWS_DIR) $(FLOW_HOME)
-views_sdc_shift_inputs := $(STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_COMMON) \
+views_sdc_shift_inputs := $(VIEWS_STAMP_DIR)/views_spef.sha $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_COMMON) \
   constraints/crm_shift.sdc $(VIEWS_MEAN_ARRIVAL)
 views_sdc_shift_settings := $(VIEWS_DIR) $(FLOW_HOME)
 
-$(STAMP_DIR)/views_lef.sha $(STAMP_DIR)/views_netlist.sha $(STAMP_DIR)/views_spef.sha: $(VIEWS_ODB)
-$(STAMP_DIR)/views_liberty.sha $(STAMP_DIR)/views_sdc_func.sha $(STAMP_DIR)/views_sdc_shift.sha: $(STAMP_DIR)/views_spef.sha
+$(VIEWS_STAMP_DIR)/views_lef.sha $(VIEWS_STAMP_DIR)/views_netlist.sha $(VIEWS_STAMP_DIR)/views_spef.sha: $(VIEWS_ODB)
+$(VIEWS_STAMP_DIR)/views_liberty.sha $(VIEWS_STAMP_DIR)/views_sdc_func.sha $(VIEWS_STAMP_DIR)/views_sdc_shift.sha: $(VIEWS_STAMP_DIR)/views_spef.sha
 
 # Views
-$(VIEWS_DIR)/crm.lef: $(STAMP_DIR)/views_lef.sha
+$(VIEWS_DIR)/crm.lef: $(VIEWS_STAMP_DIR)/views_lef.sha
 	$(call views_step,views_lef,lef)
 	$(call views_step,views_lef_check,lef_check)
 
-$(VIEWS_DIR)/crm.v: $(STAMP_DIR)/views_netlist.sha
+$(VIEWS_DIR)/crm.v: $(VIEWS_STAMP_DIR)/views_netlist.sha
 	$(call views_step,views_netlist,netlist)
 
-$(VIEWS_DIR)/crm.spef: $(STAMP_DIR)/views_spef.sha
+$(VIEWS_DIR)/crm.spef: $(VIEWS_STAMP_DIR)/views_spef.sha
 	$(call views_step,views_spef,spef)
 
-$(VIEWS_LIBERTY): $(VIEWS_DIR)/crm_%.lib: $(STAMP_DIR)/views_liberty.sha | $(VIEWS_DIR)/crm.spef
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/crm_%.lib: $(VIEWS_STAMP_DIR)/views_liberty.sha | $(VIEWS_DIR)/crm.spef
 	$(call views_step,views_liberty,liberty_$*,VIEWS_CORNER=$*)
 
-$(VIEWS_SDC): $(VIEWS_DIR)/crm_%.sdc: $(STAMP_DIR)/views_sdc_%.sha | $(VIEWS_DIR)/crm.spef
+$(VIEWS_SDC): $(VIEWS_DIR)/crm_%.sdc: $(VIEWS_STAMP_DIR)/views_sdc_%.sha | $(VIEWS_DIR)/crm.spef
 	$(call views_step,views_sdc,sdc_$*,VIEWS_MODE=$*)
 
 # Run a check on a database
@@ -116,13 +118,13 @@ check-vt-fault: $(VIEWS_ODB)
 	@echo "fault: check_vt failed on the altered database"
 
 # Utilization over the L
-VIEWS_FAULT_CELL = CHECK_DB=$(VIEWS_DIR)/faults/cell_in_notch.odb CHECK_SYNTH_DB=$(SYNTH_ODB)
-VIEWS_FAULT_NOTCH = CHECK_DB=$(VIEWS_DIR)/faults/no_notch.odb CHECK_SYNTH_DB=$(SYNTH_ODB)
+VIEWS_FAULT_CELL = CHECK_DB=$(VIEWS_DIR)/faults/cell_in_notch.odb CHECK_SYNTH_DB=$(CHECK_SYNTH_ODB)
+VIEWS_FAULT_NOTCH = CHECK_DB=$(VIEWS_DIR)/faults/no_notch.odb CHECK_SYNTH_DB=$(CHECK_SYNTH_ODB)
 
-check-utilization: $(VIEWS_ODB) $(SYNTH_ODB)
-	$(call views_check,check_utilization,check_utilization,CHECK_DB=$(VIEWS_ODB) CHECK_SYNTH_DB=$(SYNTH_ODB))
+check-utilization: $(VIEWS_ODB) $(CHECK_SYNTH_ODB)
+	$(call views_check,check_utilization,check_utilization,CHECK_DB=$(VIEWS_ODB) CHECK_SYNTH_DB=$(CHECK_SYNTH_ODB))
 
-check-utilization-fault: $(VIEWS_ODB) $(SYNTH_ODB)
+check-utilization-fault: $(VIEWS_ODB) $(CHECK_SYNTH_ODB)
 	@echo "fault: a copy with a buffer moved into the notch"
 	$(call views_fault_input,utilization_cell_in_notch,$(VIEWS_ODB),$(VIEWS_DIR)/faults/cell_in_notch.odb)
 	$(call views_fault_check,scripts/check_utilization.tcl,fault_check_utilization_cell,$(VIEWS_FAULT_CELL),instances in the notch)
