@@ -31,6 +31,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 18  ECO with a held lowest_s7           0a7d8f8 -5.2       -28.3     +1.1   n/a      0     not measured  Run 18: the ECO with a held lowest_s7, on run 17's layout
 19  repair, leaf wire counted; sign-off d453182 +4.3       0.0       +4.3   0        0     7,766.6       Run 19: port register moves with the clock wire counted
 20  ECO on run 19, stopped              d969855 -59.9      not meas. +4.7   n/a      0     not measured  Run 20: the ECO on run 19's layout, stopped on the change limit
+21  ECO on run 19; sign-off             725b754 +4.3       0.0       +3.0   n/a      0     7,805.1       Run 21: the ECO on run 19's layout, closed
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
