@@ -12,7 +12,8 @@ clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
-run 19 and the ECO revision's from run 21 (``runs/``). ECO_INTEGRATION
+run 19 and the ECO revision's from run 21 (``runs/``). Both revisions passed sign-off on
+those runs, and the pending list is empty.
 
 Clocks
 ------

@@ -27,7 +27,16 @@ TT, 59.92 mW and 1.84% of IR drop. Every own check passes on that layout (scan s
 eight chains, four-state run, bench figures, SLVT share, utilization, pin order). The
 pending list is empty.
 
-ECO_STATUS
+The ECO revision is signed off too. Run 21 put the ECO on run 19's layout with the stage
+of commit 725b754, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS: 29
+checks passed, the frozen check found the clock tree, ports, pins, pin order and outline
+unchanged, and the changed instances are 298 of the 300 allowed (298 added, none moved or
+resized). Setup is +4.3 ps at SS and hold +3.0 ps at FF, and the set-choice loop, now four
+registers a lane, keeps +304.0 ps or more at SS. Every own check passes on the ECO layout as
+well. The ECO holds `lowest_s7` through bubbles, so that one compare per lane against that
+set decides the doubled penalty (see the specification, section "ECO revision").
+
+RELEASE_NOTE
 
 ## RTL freeze
 
@@ -52,25 +61,26 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.3 ps at SS, +164.1 ps at TT, +229.7 ps at FF | E_SETUP | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Hold | met at SS and FF, 10 ps uncertainty | +15.1 ps at SS, +12.9 ps at TT, +4.3 ps at FF | E_HOLD | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Scan shift | 100 MHz | setup +269.8 ps at SS, hold as above; 8 chains shift in simulation | E_SHIFT | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; E_SDC | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Port register skew | within 5% of the period of the mean | 39.9 ps at SS, 40.6 ps at TT and FF against 42.1 ps | E_SKEW | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Clock pin slew at TT | at most 60 ps | 32.7 ps | E_SLEW | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 19, ddc3340; ECO bench, E_COMMIT |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures, run 19; ECO bench, E_COMMIT |
-| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, E_COMMIT |
-| Recurrence setup slack | at least 150 ps kept in the base | +316.3, +370.6, +410.9 ps in lanes 0, 1, 2 at SS | E_LOOP | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| SLVT cells | at most 25% | 7.1% of 57,911 cells | E_VT | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.92 mW, SRAMs at 2.5 mW | E_IR | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | E_DRC | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | E_OUTLINE | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| Placed cells | about 48,000, corrected to about 58,000 | 57,911 (48,735 without buffers and ties), 4,369 hold buffers | E_CELLS | base run 19, ddc3340; ECO run 21, E_COMMIT |
-| ECO size | at most 300 instances added, moved or resized | n/a | E_SIZE | base run 19, ddc3340; ECO run 21, E_COMMIT |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.3 ps at SS, +164.1 ps at TT, +229.7 ps at FF | +4.3 ps at SS, +164.8 ps at TT, +229.8 ps at FF | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Hold | met at SS and FF, 10 ps uncertainty | +15.1 ps at SS, +12.9 ps at TT, +4.3 ps at FF | +13.9 ps at SS, +12.2 ps at TT, +3.0 ps at FF | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Scan shift | 100 MHz | setup +269.8 ps at SS, hold as above; 8 chains shift in simulation | setup +268.3 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Port register skew | within 5% of the period of the mean | 39.9 ps at SS, 40.6 ps at TT and FF against 42.1 ps | 39.7 ps at SS, 40.5 ps at TT and FF | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Clock pin slew at TT | at most 60 ps | 32.7 ps | 35.2 ps | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 19, ddc3340; ECO bench, f13ab57 |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, ddc3340 and f13ab57 |
+| Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
+| Recurrence setup slack | at least 150 ps kept in the base | +316.3, +370.6, +410.9 ps in lanes 0, 1, 2 at SS | +304.0, +377.3, +375.8 ps in lanes 0, 1, 2 at SS | base run 19, ddc3340; ECO run 21, f13ab57 |
+| SLVT cells | at most 25% | 7.1% of 57,911 cells | 7.2% of 58,151 cells | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.92 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.94 mW | base run 19, ddc3340; ECO run 21, f13ab57 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Placed cells | about 48,000, corrected to about 58,000 | 57,911 (48,735 without buffers and ties), 4,369 hold buffers | 58,151 (49,282 without buffers and ties); 51,838 synthesized | base run 19, ddc3340; ECO run 21, f13ab57 |
+| ECO size | at most 300 instances added, moved or resized | n/a | 298 added, 0 moved, 0 resized (58 removed), by sign-off's frozen figures | base run 19, ddc3340; ECO run 21, f13ab57 |
 
 The base's figures are sign-off's on run 19 (flow of commit d453182, recorded in commit
-ddc3340), and the own checks' on the same layout.
+ddc3340), and the ECO revision's on run 21 (stage of commit 725b754, recorded in commit
+f13ab57), with the own checks on the same layouts.
 
 The estimate of about 48,000 placed cells is the requirements'. The specification corrects
 it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
