@@ -124,7 +124,7 @@ signoff/crm.toml --early`. `make signoff` rebuilds everything from a clean
 checkout: the base to GDS and its hand-off views, then the ECO revision on the
 base's final database, with its own views. It runs `signoff run` on
 `signoff/crm.toml` and `signoff/crm_eco.toml` and every own check on both
-layouts, and fails if any of them failed. It takes about four hours on 8
+layouts, and fails if any of them failed. It takes about five hours on 8
 threads. Each step can also be run alone:
 
 | Command | What it does |
