@@ -254,7 +254,11 @@ the chains are stitched, if any endpoint is unconstrained.
 
 The candidate regions guide the floorplan, not the placer. Global placement
 is timing and routability driven over the whole L, and keeps each lane's
-logic against its own macro pins. Scan stitching, ``repair_design``,
+logic near its own macro pins, but not inside its region: in run 7 about 31%
+and 5% of the candidate cells of lanes 1 and 2 lay inside their regions, and
+in the layout of run 19 lane 1's logic fills much of the middle band (the
+picture in the README). The floorplan check does not measure the share
+inside each region; that is still open. Scan stitching, ``repair_design``,
 legalization and ``repair_timing`` follow. Every signal port gets a
 ``BUFx2`` of its own after stitching, so that the scan ports get one too.
 ``buffer_ports`` leaves out the inputs that case analysis holds
