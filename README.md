@@ -36,7 +36,14 @@ registers a lane, keeps +304.0 ps or more at SS. Every own check passes on the E
 well. The ECO holds `lowest_s7` through bubbles, so that one compare per lane against that
 set decides the doubled penalty (see the specification, section "ECO revision").
 
-RELEASE_NOTE
+## Release 1.0
+
+Release 1.0 was made on commit f13ab57. `signoff run signoff/crm.toml --release` gave
+SIGNOFF PASS for the base (29 checks passed) on run 19's layout, and `signoff run
+signoff/crm_eco.toml --release` gave SIGNOFF PASS for the ECO revision (30 checks passed)
+on run 21's layout, with nothing open. The release holds both revisions' GDS and hand-off
+views: `make views` writes the base's to `build/views/`, and `make signoff-eco` the ECO
+revision's to `build/eco/views/`, with the formatter pin order of `doc/pin_order.rst`.
 
 ## RTL freeze
 
