@@ -727,6 +727,13 @@ the repository.
 The arguments for mutants 10, 15 and 98 therefore rest on reasoning and
 simulation, not on a proof.
 
+The ECO revision's sign-off draws its own mutants on the patched RTL. In run
+21 the bench caught 27 of 30 over all modules and 17 of 20 in control logic.
+Survivors 10, 15, 22, 100 and 107 of that draw are the changes of mutants 10,
+15, 20, 98 and 105 above. Survivor 97, the value after the row loop in lane
+1's gradient unit stuck at 1 in the logic of ``window_s3``, is new in that
+draw. It has not been analysed, and no test or argument for it exists yet.
+
 Restructuring of the recurrence
 -------------------------------
 
