@@ -76,17 +76,48 @@ bench:
 	@echo "bench: sign-off checks $(CI_CHECKS)"
 	signoff run signoff/crm.toml --only $(CI_CHECKS) --out build/signoff_bench -j $(NUM_CORES)
 
-# Set-choice proof
-PROOFS := $(sort $(wildcard proof/*.sby))
-proof_inputs := $(PROOFS) $(sort $(wildcard proof/*.sv)) rtl/crm_set_choice.sv
+# Proofs
+# A file named *_fault.sby runs a miter on a broken copy and must end FAIL. The broken copies
+# run first, and a pass, an error or an undecided run stops the target.
+PROOF_FAULTS := $(sort $(wildcard proof/*_fault.sby))
+PROOFS := $(filter-out $(PROOF_FAULTS),$(sort $(wildcard proof/*.sby)))
+proof_inputs := $(PROOFS) $(PROOF_FAULTS) $(sort $(wildcard proof/*.sv)) rtl/crm_set_choice.sv rtl/crm_gradient.sv
 proof_settings :=
+
+# Gradient unit with one more window load
+# The load goes in ahead of the valid branch of the window block, which overrides it on a valid
+# S2 pixel. A copy without exactly one renamed module and one added load stops the rule, so an
+# edit of the RTL that moves the anchor cannot leave the copy unchanged.
+define gradient_copy
+	@mkdir -p $(@D)
+	sed -e '1i // Generated from $< by the Makefile rule for $@. Do not edit.' \
+	  -e 's/^module crm_gradient (/module crm_gradient_mutant (/' \
+	  -e '/^    if (valid_s2) begin$$/i\    $(1) <= column_s2[0];' $< > $@
+	@test "$$(grep -c '^module crm_gradient_mutant ($$' $@)" = 1 \
+	  && test "$$(grep -cxF '    $(1) <= column_s2[0];' $@)" = 1 \
+	  || { echo "proof: $@ does not hold exactly one added load of $(1)"; exit 1; }
+endef
+
+build/proof/crm_gradient_mutant.sv: rtl/crm_gradient.sv
+	$(call gradient_copy,window_s3[0][0])
+
+build/proof/crm_gradient_broken.sv: rtl/crm_gradient.sv
+	$(call gradient_copy,window_s3[0][1])
 
 .PHONY: proof
 proof: build/proof/passed
 
-build/proof/passed: $(STAMP_DIR)/proof.sha
+build/proof/passed: $(STAMP_DIR)/proof.sha build/proof/crm_gradient_mutant.sv build/proof/crm_gradient_broken.sv
 	@test -n "$(PROOFS)" || { echo "proof: no .sby file in proof/"; exit 1; }
 	@mkdir -p build/proof
+	@for task in $(PROOF_FAULTS); do \
+	  name=$$(basename $$task .sby); \
+	  echo "proof: $$task, broken copy"; \
+	  sby -f -j 4 --prefix build/proof/$$name $$task || true; \
+	  status=$$(cut -d ' ' -f 1 build/proof/$$name/status 2>/dev/null || echo MISSING); \
+	  echo "proof: $$name ended $$status"; \
+	  if [ "$$status" != FAIL ]; then echo "proof: FAILED, $$task did not fail"; exit 1; fi; \
+	done
 	@for task in $(PROOFS); do \
 	  echo "proof: $$task"; \
 	  sby -f -j 4 --prefix build/proof/$$(basename $$task .sby) $$task; \

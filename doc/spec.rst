@@ -618,8 +618,9 @@ The project's own scripts cover what sign-off does not measure.
 ====================================================== ===========================================================
 Command                                                Checks
 ====================================================== ===========================================================
-``make proof``                                         SBY proof that the restructured recurrence equals the direct form
-``make check-floorplan``                               utilization over the L, region density, keep-outs, pin sides,
+``make proof``                                         SBY proofs that the restructured recurrence equals the direct form
+                                                       and that gradient mutant 97 changes no valid magnitude
+``make check-floorplan``                               utilization over the L, region density and share, keep-outs, pin sides,
                                                        macro orientation, chains and routing layers
 ``make place``                                         the flow through global placement, failing on an unconstrained
                                                        endpoint, an unmatched constraint, an illegal macro or an
@@ -732,7 +733,27 @@ The ECO revision's sign-off draws its own mutants on the patched RTL. In run
 Survivors 10, 15, 22, 100 and 107 of that draw are the changes of mutants 10,
 15, 20, 98 and 105 above. Survivor 97, the value after the row loop in lane
 1's gradient unit stuck at 1 in the logic of ``window_s3``, is new in that
-draw. It has not been analysed, and no test or argument for it exists yet.
+draw. It makes the load ``window_s3[0][0] <= column_s2[0]`` happen at every
+edge instead of only on a valid S2 pixel at column 0. On a valid S2 pixel the
+valid branch of the same block assigns ``window_s3[0][0]`` later and wins, so
+the mutant changes the register only in cycles without a valid pixel at S2.
+The proof ``proof/crm_gradient_window.sby``, which ``make proof`` runs, shows
+``magnitude_s4`` equal for every valid pixel at S4 and the line-buffer ports
+equal in every cycle, so the line buffers also hold the same words
+(*Proofs*, section "Gradient window mutant").
+
+Downstream, ``magnitude_s4`` is read only by the score unit, whose
+``mask_s5`` is read only by the set choice. ``mask_s5`` loads at every edge,
+as do the set-choice registers up to S7 other than the ECO revision's
+``lowest_s7``. The valid bits move one stage per edge, so at S7 these
+registers hold the values of the pixel that was at S4 three cycles earlier.
+The registers that keep a value from one pixel to the next are ``state`` and,
+in the ECO revision, ``h`` and ``lowest_s7``. ``state`` and ``h`` load only
+on a valid S7 pixel or reset, and ``lowest_s7`` only on a valid S6 pixel. In
+the base revision ``lowest_s7`` loads at every edge, and the state reads it
+only on a valid pixel. Every value these registers load therefore comes from
+the magnitude of a valid pixel, and the mutant changes no output.
+This downstream part rests on reading the RTL, not on a proof.
 
 Restructuring of the recurrence
 -------------------------------

@@ -113,7 +113,7 @@ You need the following tools installed:
 - KLayout with its Python module, for the GDS
 - Verilator, for the testbench and the bench figures
 - Icarus Verilog, for the four-state run and the scan shift simulation
-- SBY with Z3, for the proof of the recurrence
+- SBY with Z3 and Yices, for the proofs
 - jq, to read `design.json` in the bench figures and four-state scripts
 - GNU patch, to apply the ECO's patches to a copy of the sources
 - Python docutils, for the documents
@@ -137,9 +137,9 @@ threads. Each step can also be run alone:
 | Command | What it does |
 |---|---|
 | `make bench` | runs the testbench, mutants and coverage through `signoff run --only` |
-| `make proof` | proves the restructured recurrence of both revisions equal to their direct forms |
+| `make proof` | proves the restructured recurrence of both revisions equal to their direct forms, and a gradient mutant harmless |
 | `make place` | runs the flow through placement |
-| `make check-floorplan` | holds the placed design to the floorplan, scan, port buffer and ECO room targets |
+| `make check-floorplan` | holds the placed design to the floorplan, region share, scan, port buffer and ECO room targets |
 | `make early` | runs `signoff run signoff/crm.toml --early` on the placed design |
 | `make pnr-gds` | runs the flow to the filled layout and its GDS (`build/pnr/6_final.*`) |
 | `make views` | writes the hand-off views to `build/views/` |
