@@ -252,13 +252,27 @@ Placement
 The stage stops if a constraint in ``PNR_SDC`` matches nothing, and, once
 the chains are stitched, if any endpoint is unconstrained.
 
-The candidate regions guide the floorplan, not the placer. Global placement
-is timing and routability driven over the whole L, and keeps each lane's
-logic near its own macro pins, but not inside its region: in run 7 about 31%
-and 5% of the candidate cells of lanes 1 and 2 lay inside their regions, and
-in the layout of run 19 lane 1's logic fills much of the middle band (the
-picture in the README). The floorplan check does not measure the share
-inside each region; that is still open. Scan stitching, ``repair_design``,
+The candidate regions size the floorplan, but the placer does not hold
+them. Global placement is timing and routability driven over the whole L.
+Lane 0's candidate logic stays in its region, while lane 1's fills lane 2's
+part of the middle band and lane 2's is placed in the short leg beside its
+dither unit, west of the short tables (the picture in the README). The
+floorplan check measures this after placement. On run 19 it gives:
+
+==== ================= ============== =====================================
+Lane Cells in region   Cells' centre  Distance to the code table's nearest
+                                      pin
+==== ================= ============== =====================================
+0    7,287 of 8,813    (37.5, 84.2)   19.8 um
+1    2,630 of 8,665    (133.6, 90.1)  56.4 um
+2    516 of 8,781      (205.1, 55.0)  67.9 um
+==== ================= ============== =====================================
+
+The target is 80%, so lanes 1 and 2 miss it and stand in the pending list.
+Placer groups on the regions, a higher target density and a start inside
+the regions did not hold them either (runs 3 and 22). The layout meets
+timing with the logic where it is, and the set-choice loop keeps at least
++316.3 ps at SS in run 19. Scan stitching, ``repair_design``,
 legalization and ``repair_timing`` follow. Every signal port gets a
 ``BUFx2`` of its own after stitching, so that the scan ports get one too.
 ``buffer_ports`` leaves out the inputs that case analysis holds
@@ -279,11 +293,14 @@ Checks
 ------
 
 Run ``make check-floorplan`` after placement. It reads ``4_place.odb``,
-``3_scan.odb`` and the flow settings, reports how many candidate cells each
-region holds after placement, and fails on any of these:
+``3_scan.odb``, the flow settings and ``signoff/pending``, and fails on any
+of these:
 
 - utilization over the L at the floorplan outside 52% +- 2%
 - a candidate region over 55% cell density at the floorplan
+- a lane that keeps less than 80% of its candidate cells inside its region
+  after placement (the check also gives the centre of those cells and its
+  distance to the nearest pin of the lane's code table)
 - a notch of the wrong size, with rows, or without an obstruction on every
   routing layer
 - an SRAM in the notch, outside the die, off the manufacturing grid, in
@@ -298,7 +315,14 @@ region holds after placement, and fails on any of these:
   ``state`` flops, which is the room that the ECO's cells need beside them
 - a signal port, other than the two clocks, without a buffer of its own
 
-``make check-floorplan-fault`` shows the check failing on two altered inputs
-kept in ``tests/cases``. One is a settings file that lets signals route up
-to M9. The other is a script that moves a short SRAM into the notch of a copy
-of ``4_place.odb`` and turns it by 90 degrees.
+A miss whose key (``check_floorplan_`` and the item, for example
+``check_floorplan_region_share_lane_1``) stands in ``signoff/pending`` is
+printed as OPEN and does not fail the check, and a listed item that passes
+fails it until its row is removed.
+
+``make check-floorplan-fault`` shows the check failing on three altered
+inputs. One is a settings file in ``tests/cases`` that lets signals route up
+to M9. Another is a script there that moves a short SRAM into the notch of a
+copy of ``4_place.odb`` and turns it by 90 degrees. The third is an empty
+pending list, which turns the open region shares of lanes 1 and 2 into
+failures.

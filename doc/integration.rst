@@ -13,7 +13,9 @@ clock tree and port timing. Use either one in the same place.
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
 run 19 and the ECO revision's from run 21 (``runs/``). Both revisions passed sign-off on
-those runs, and the pending list is empty.
+those runs. The pending list holds only the floorplan check's region share of lanes 1 and 2,
+a miss against the plan's placement that costs no timing and changes nothing at the
+boundary.
 
 Clocks
 ------

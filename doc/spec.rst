@@ -350,8 +350,10 @@ Region density at the floorplan  floorplan stage, 6 sets         38.3%
 ================================ ============================== ============
 
 Each lane's candidate region is its south channel plus its share of the
-middle band, and the recurrence flops are placed in it against the two
-candidate macros. The middle band also carries the input transport and the
+middle band, and the plan places the recurrence flops in it against the two
+candidate macros. Placement holds this for lane 0 only. Lane 1's logic
+reaches into lane 2's part of the band and lane 2's lies in the short leg,
+as *Floorplan*, section "Placement", shows with the measured shares. The middle band also carries the input transport and the
 score unit. The floorplan check holds each region under 55% at the
 floorplan, because the cell density of the whole L outside the macros
 (about 22%) hides crowded channels. Repair and hold buffers are expected to

@@ -170,7 +170,7 @@ check-floorplan: $(PNR_DIR)/4_place.odb $(PNR_DIR)/3_scan.odb
 	  > $(PNR_DIR)/logs/check_floorplan.log 2>&1 || status=$$?; \
 	  grep '^check_floorplan: ' $(PNR_DIR)/logs/check_floorplan.log || true; exit $$status
 
-# Show that the check fails on an altered setting and on an altered database
+# Show that the check fails on an altered setting, an altered database and an empty pending list
 check-floorplan-fault: $(PNR_DIR)/4_place.odb $(PNR_DIR)/3_scan.odb
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/faults
 	@echo "fault: settings that let signals route up to M9"
@@ -186,4 +186,9 @@ check-floorplan-fault: $(PNR_DIR)/4_place.odb $(PNR_DIR)/3_scan.odb
 	  > $(PNR_DIR)/logs/fault_database_check.log 2>&1 || status=$$?; \
 	  grep -E '^check_floorplan: (FAIL|[0-9]+ passed)' $(PNR_DIR)/logs/fault_database_check.log || true; \
 	  if [ $$status -eq 0 ]; then echo "fault: the check passed the altered database"; exit 1; fi
-	@echo "fault: the check failed on both altered inputs"
+	@echo "fault: an empty pending list, which leaves the region shares of lanes 1 and 2 unlisted"
+	@status=0; CHECK_DB=$(PNR_DIR)/4_place.odb CHECK_SETTINGS=$(PNR_SCRIPTS)/settings.tcl CHECK_PENDING=/dev/null $(FLOORPLAN_CHECK) \
+	  > $(PNR_DIR)/logs/fault_pending.log 2>&1 || status=$$?; \
+	  grep -E '^check_floorplan: (FAIL|[0-9]+ passed)' $(PNR_DIR)/logs/fault_pending.log || true; \
+	  if [ $$status -eq 0 ]; then echo "fault: the check passed without the pending rows"; exit 1; fi
+	@echo "fault: the check failed on all three altered inputs"

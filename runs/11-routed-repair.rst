@@ -50,13 +50,13 @@ Estimate against extraction
 a global route of ``5_grt.odb`` with the flow's estimate and once from ``6_final.spef``.
 On the 200 worst endpoints of the extracted layout, extraction minus estimate was:
 
-===================== ======== ======== =============== ======== ========
-Check                 Mean     Median   Tenth percentile Worst    Best
-===================== ======== ======== =============== ======== ========
-Setup at SS           +14.2 ps +18.5 ps -22.4 ps        -70.4 ps +109.1 ps
-Hold at SS            -9.2 ps  -3.0 ps  -33.4 ps        -47.0 ps +23.5 ps
-Hold at FF            -4.7 ps  -4.0 ps  -15.1 ps        -30.6 ps +4.0 ps
-===================== ======== ======== =============== ======== ========
+===================== ======== ======== ================ ======== ========
+Check                 Mean     Median   Tenth percentile  Worst    Best
+===================== ======== ======== ================ ======== ========
+Setup at SS           +14.2 ps +18.5 ps -22.4 ps         -70.4 ps +109.1 ps
+Hold at SS            -9.2 ps  -3.0 ps  -33.4 ps         -47.0 ps +23.5 ps
+Hold at FF            -4.7 ps  -4.0 ps  -15.1 ps         -30.6 ps +4.0 ps
+===================== ======== ======== ================ ======== ========
 
 The worst setup error, -70.4 ps, is lane 0's read-region decode net, whose wire the
 estimate undercounts. The hold margin of 15 ps before routing equals the tenth percentile
@@ -68,9 +68,9 @@ Hold buffers by class
 ``scripts/hold_classes.tcl`` follows each hold buffer chain of run 10's final database to its
 source and its sinks:
 
-================================== ======
+================================== =======
 Class                              Buffers
-================================== ======
+================================== =======
 Scan shift, flop to flop           4,372
 Functional, across clock gates     883
 Functional, under one gate         249
@@ -78,7 +78,7 @@ SRAM inputs                        99
 Other input ports                  92
 ``scan_in`` ports                  12
 Total                              5,707
-================================== ======
+================================== =======
 
 Shift paths between flops of different leaves hold three quarters of the buffers, so the
 clock tree stage now orders each chain by clock arrival (runs 12 to 14).

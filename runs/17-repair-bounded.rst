@@ -1,5 +1,5 @@
 Run 17: repair with port registers moved to nearby leaves and a hold margin for the reroute
-=========================================================================================
+===========================================================================================
 
 Run 17 repeats run 14's repair and final stages on run 13's routed layout with the repair
 stage of commit b9957bf. Placement, tree, global route and the first detailed route are run

@@ -25,13 +25,14 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 12  placement and tree, fanout 16, HB   9ab7f0c -439.8     -130844.5 +14.6  n/a      n/a   7,470.6 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
 13  tree with scan order, global route  9ab7f0c -49.2 grt  -415.0    -0.2   0        n/a   7,341.8 plc.  Runs 12 and 13: fanout limit, hold buffer cells and scan order
 14  routed, repaired, GDS; sign-off     f29786d +10.1      0.0       -10.9  0        0     7,764.3       Run 14: closure pass with scan order, port buffers and repair on the routed layout
-15  ECO on run 14's layout, stopped    f29786d -237.8     not meas. -10.5  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
+15  ECO on run 14's layout, stopped     f29786d -237.8     not meas. -10.5  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
 16  ECO again, cells toward their nets  7dedaa0 -269.2     not meas. -11.2  n/a      0     not measured  Runs 15 and 16: the ECO on run 14's layout
 17  repair, nearby leaves; sign-off     b9957bf +2.9       0.0       +3.3   0        0     7,766.6       Run 17: repair with port registers moved to nearby leaves and a hold margin for the reroute
 18  ECO with a held lowest_s7           0a7d8f8 -5.2       -28.3     +1.1   n/a      0     not measured  Run 18: the ECO with a held lowest_s7, on run 17's layout
 19  repair, leaf wire counted; sign-off d453182 +4.3       0.0       +4.3   0        0     7,766.6       Run 19: port register moves with the clock wire counted
 20  ECO on run 19, stopped              d969855 -59.9      not meas. +4.7   n/a      0     not measured  Run 20: the ECO on run 19's layout, stopped on the change limit
 21  ECO on run 19; sign-off             725b754 +4.3       0.0       +3.0   n/a      0     7,805.1       Run 21: the ECO on run 19's layout, closed
+22  placement probes, regions           d453182 +18.3 plc. 0.0       n/a    n/a      n/a   7,329.5 plc.  Run 22: placement probes for the candidate regions
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -41,3 +42,5 @@ before detailed routing: their WNS is that of the tree stage (run 12) and of glo
 wires on M5, and from run 9 on the timing is sign-off's, from extracted parasitics at SS
 (hold at the worst corner). DRC is the router's violation count, and the area is sign-off's
 ``cell_area_um2``.
+Run 22 is four placement probes with the flow's placement script changed. Its row gives the
+probe with a target density of 0.75, with WNS and area from that placement (marked plc.).

@@ -4,6 +4,7 @@
 set spec_utilization 0.52
 set spec_utilization_tolerance 0.02
 set spec_region_density 0.55
+set spec_region_share 0.80
 set spec_notch_width 0.35
 set spec_notch_height 0.40
 set spec_signal_layers {M2 M7}
@@ -16,6 +17,7 @@ set spec_eco_room 15.0
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pnr/4_place.odb"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "build/pnr/3_scan.odb"}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/scripts/settings.tcl"}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 
 set passed 0
 set failed 0
@@ -30,9 +32,24 @@ proc result {name ok detail} {
   }
 }
 proc finish {} {
-  global passed failed
-  puts "check_floorplan: $passed passed, $failed failed"
+  global passed failed open_items
+  puts "check_floorplan: $passed passed, $failed failed, $open_items open"
   exit [expr {$failed > 0}]
+}
+
+# Report an item that signoff/pending may list as a known miss
+# A listed item that fails is open, and one that passes must come off the list.
+set open_items 0
+proc listed_result {name key ok detail} {
+  global open_items pending_keys
+  if {[lsearch -exact $pending_keys check_floorplan_$key] < 0} {
+    result $name $ok $detail
+  } elseif {$ok} {
+    result $name 0 "$detail, but check_floorplan_$key is still in the pending list"
+  } else {
+    incr open_items
+    puts "check_floorplan: OPEN $name: $detail (check_floorplan_$key in the pending list)"
+  }
 }
 
 # Read the settings and both databases
@@ -44,6 +61,20 @@ foreach file [list $settings $placed_db $floorplan_db] {
 }
 source $settings
 source [file join [file dirname [info script]] .. flow scripts regions.tcl]
+
+# Read the keys of the pending list
+if {![file exists $pending_file]} {
+  result inputs 0 "$pending_file is missing"
+  finish
+}
+set pending_keys {}
+set stream [open $pending_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^([^#\s]\S*)} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $stream
 read_db $placed_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -142,7 +173,7 @@ foreach region $regions {
     [format "%s %.1f%% (%.0f um2 of cells on %.0f um2 of rows)" [$region getName] [expr {100 * $density}] $cell_area $row_area]
 }
 
-# Report how many of each lane's candidate cells placement left in its region
+# Check how much of each lane's candidate logic placement keeps in its region
 foreach region [$block getRegions] {
   if {![regexp {^lane_([0-9]+)_candidate$} [$region getName] -> lane]} {
     continue
@@ -151,8 +182,12 @@ foreach region [$block getRegions] {
   set cells [region_cells $block $lane]
   set total [llength $cells]
   set inside 0
+  set sum_x 0.0
+  set sum_y 0.0
   foreach inst $cells {
     lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
       if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
@@ -161,7 +196,29 @@ foreach region [$block getRegions] {
       }
     }
   }
-  puts [format "check_floorplan: NOTE region_placement: %s holds %d of its %d cells after placement" [$region getName] $inside $total]
+
+  # Measure from the cells' centre to the nearest pin of the code table
+  set center_x [expr {$total ? $sum_x / $total : 0.0}]
+  set center_y [expr {$total ? $sum_y / $total : 0.0}]
+  set distance -1.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp $lane_pattern [$inst getName] -> found] || $found != $lane || ![string match *code_table* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set pin [$iterm getBBox]
+        set gap [expr {hypot(($center_x - ([$pin xMin] + [$pin xMax]) / 2.0) / $dbu, ($center_y - ([$pin yMin] + [$pin yMax]) / 2.0) / $dbu)}]
+        if {$distance < 0 || $gap < $distance} {
+          set distance $gap
+        }
+      }
+    }
+  }
+  set share [expr {$total ? double($inside) / $total : 0.0}]
+  listed_result region_share region_share_lane_$lane [expr {$share >= $spec_region_share && $distance >= 0}] \
+    [format "%s holds %d of its %d cells (%.1f%%, at least %.0f%%), centre at (%.1f, %.1f) um, %.1f um from its code table's nearest pin" \
+      [$region getName] $inside $total [expr {100 * $share}] [expr {100 * $spec_region_share}] [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] $distance]
 }
 
 # Check macros for the notch, the die, the grid, halos and orientation
