@@ -20,12 +20,29 @@ On run 19's placement it reads::
 Lane 1's logic fills lane 2's part of the middle band, and lane 2's lies in the short leg
 beside its dither unit. Run 19's global placement was read before any probe. Each region has
 3,075 um2 of rows for about 1,230 um2 of candidate cells, but other cells claim the same
-rows. Lane 1's region also holds 877 um2 of cells outside every region (registers and table
-access logic of the lane) and 198 um2 of lane 0's candidate cells. Lane 2's holds 559 um2 of
-the former and 724 um2 of lane 1's. At the placer's target density of 0.60, lane 1's own
-cells and the other cells of its region would need 68% of its rows. Lane 2's candidate cells
-have 432 connections to the pins of its level and code tables in its slice, and 150 to
-downstream logic that lies in the short leg.
+rows. Lane 1's region also holds 198 um2 of lane 0's candidate cells and 877 um2 of cells
+outside every region. Lane 2's holds 724 um2 of lane 1's candidate cells and 559 um2 of the
+latter. Following the unnamed cells of those 877 and 559 um2 forward to the first named cell
+gives their owners:
+
+============================ =============== ===============
+Unnamed cells that feed      Lane 1's region Lane 2's region
+============================ =============== ===============
+the lane's own table port    871             898
+the lane's own lane control  462             473
+the lane's own gradient unit 601             356
+lane 0's gradient unit       583             0
+lane 0's dither unit         381             0
+lane 0's table port          355             101
+lane 1's dither unit         0               383
+============================ =============== ===============
+
+The channels hold each lane's table-port write logic and lane control beside the tables
+that they write, which the plan did not count. Lane 0 keeps its candidate logic, and its
+gradient, dither and table-port logic moves east into lane 1's region. Lane 1's candidate
+logic moves on into lane 2's, and lane 2's into the empty short leg. At the placer's target
+density of 0.60, lane 1's own cells and the other cells of its region would need 68% of its
+rows.
 
 Probes
 ------
@@ -78,12 +95,12 @@ run 19  82.8%     30.3%     5.7%      327           +46.0 ps    +46.0 ps
 
 No placement setting held the regions of lanes 1 and 2. The placer's groups overlap the
 SRAMs and fail legalization, and with more room or another start the logic of lanes 1 and 2
-still moves east. The pull comes from the floorplan, in which each lane's downstream tables
-and outputs lie east of its slice and its channel is shared with other logic of the lane, and
-placement settings cannot change it. The flow keeps run 19's placement. A fix must change the
-floorplan, for example give each lane's channel and band room for the lane's registers beside
-its candidate logic, or move each lane's dither and pattern tables toward its slice. Neither
-was tried.
+still moves east. The cause lies in the floorplan, which gives each slice too few rows beside its tables for
+the lane's candidate logic and the write and control logic that shares the channel, and the
+only free rows lie east. The flow keeps run 19's placement. A fix must change the floorplan,
+for example by sizing each region for all the logic measured in it, or by moving each lane's
+table-port and lane-control logic to the short leg beside the ring station. Neither was
+tried.
 
 Run 19 meets timing with the logic where it is. The set-choice loop keeps +316.3, +370.6 and
 +410.9 ps in lanes 0, 1 and 2 at SS, and the ECO's cells found room beside the ``state``
