@@ -42,5 +42,5 @@ before detailed routing: their WNS is that of the tree stage (run 12) and of glo
 wires on M5, and from run 9 on the timing is sign-off's, from extracted parasitics at SS
 (hold at the worst corner). DRC is the router's violation count, and the area is sign-off's
 ``cell_area_um2``.
-Run 22 is four placement probes with the flow's placement script changed. Its row gives the
+Run 22 is eight placement probes with the flow's placement script changed. Its row gives the
 probe with a target density of 0.75, with WNS and area from that placement (marked plc.).
