@@ -90,6 +90,30 @@ run 19  82.8%     30.3%     5.7%      327           +46.0 ps    +46.0 ps
 and lane 1's those of lane 2's, and lane 2's stayed in the short leg. In 22f lane 1's logic
 moved further east (centre at x = 160.6 um against 133.6 um). 22g and 22h changed little.
 
+Lane 2's pipeline
+-----------------
+
+The centres of lane 2's register groups in run 19's global placement show the pipeline laid
+along a line from the level table's read-data pins (x = 161.5 um) to the dither table
+(x = 277.8 um), with the wide cost stages in the middle of the short leg::
+
+    x  144.3 y   66.2     8 u_candidate.bin_s4
+    x  177.4 y   87.1     5 u_candidate.intensity_s2
+    x  184.9 y   60.3    68 u_candidate.residual_s3
+    x  198.6 y   59.4   120 u_candidate.carried_s4
+    x  212.0 y   54.1   120 u_candidate.product_sum_s4
+    x  216.5 y   45.9    72 u_candidate.cost_s5
+    x  222.2 y   51.3     3 u_set_choice.state
+    x  239.1 y   54.2    12 u_candidate.residual_s9
+    x  267.6 y   58.9     8 u_dither.threshold_s9
+
+In 22f, with the dither table in the slice, the dither registers followed it west, but the
+cost products, ``cost_s5`` and the set choice stayed at x = 215 to 222 um. That cluster
+(about 7,000 cells, most of the lane's 1,240 um2) is densely connected, and the region offers
+it a channel 24 um wide and a band 27 um tall. A likely reason, not tested, is that the
+placer puts the cluster where a compact area fits next to its inputs: for lane 2 the open
+short leg beside its slice, for lane 1 the junction of lane 2's channel and band.
+
 Conclusion
 ----------
 
@@ -98,8 +122,10 @@ No probe held the regions of lanes 1 and 2. The placer's groups fail on this flo
 inside it (22d), with the short tables beside it (22f), and without timing weights or cell
 inflation (22g, 22h), so wire length and density alone take it east. The cause was not found.
 The probes rule out room, start, the short tables' place and the placer's timing and
-routability modes. The next attempt must study the anchors of each lane's pipeline, from the
-level table's read data to the outputs, before the floorplan is changed.
+routability modes. The cluster's shape against the region's shape is the hypothesis left. A
+next attempt would give each lane a compact area of about 45 by 45 um against its level and
+code table pins, which the locked outline and the slice widths do not leave, so it needs a
+new floorplan.
 
 Run 19 meets timing with the logic where it is. The set-choice loop keeps +316.3, +370.6 and
 +410.9 ps in lanes 0, 1 and 2 at SS, and the ECO's cells found room beside the ``state``
