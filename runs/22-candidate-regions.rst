@@ -122,10 +122,9 @@ No probe held the regions of lanes 1 and 2. The placer's groups fail on this flo
 inside it (22d), with the short tables beside it (22f), and without timing weights or cell
 inflation (22g, 22h), so wire length and density alone take it east. The cause was not found.
 The probes rule out room, start, the short tables' place and the placer's timing and
-routability modes. The cluster's shape against the region's shape is the hypothesis left. A
-next attempt would give each lane a compact area of about 45 by 45 um against its level and
-code table pins, which the locked outline and the slice widths do not leave, so it needs a
-new floorplan.
+routability modes. The cluster's shape against the region's shape was the hypothesis left
+when this record was written. Run 23 then found the cause in the open rows of the short leg,
+and closing them to global placement held lanes 0 and 1.
 
 Run 19 meets timing with the logic where it is. The set-choice loop keeps +316.3, +370.6 and
 +410.9 ps in lanes 0, 1 and 2 at SS, and the ECO's cells found room beside the ``state``

@@ -28,7 +28,9 @@ eight chains, four-state run, bench figures, SLVT share, utilization, pin order)
 floorplan check passes with two items open: the candidate logic of lanes 1 and 2 lies
 mostly outside its region (30.4% and 5.9% inside, target 80%), which three attempts have
 not changed (runs 3 and 22). These two rows are the whole pending list. The layout meets
-timing with that logic where it is.
+timing with that logic where it is. Run 23 closed the short leg's open rows to global
+placement and took the shares to 93.3%, 83.3% and 72.3%, with setup 35 ps worse after
+global routing; that change is the lead for the next closure run and is not in the flow.
 
 The ECO revision is signed off too. Run 21 put the ECO on run 19's layout with the stage
 of commit 725b754, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS: 29
