@@ -271,10 +271,10 @@ Lane Cells in region   Cells' centre  Distance to the code table's nearest
 The target is 80%, so lanes 1 and 2 miss it and stand in the pending list.
 Placer groups on the regions, a higher target density and a start inside
 the regions did not hold them either (runs 3 and 22). The open rows of the
-short leg draw the logic east. Closed to global placement by two
-blockages, they let lanes 0 and 1 keep 93.3% and 83.3% and lane 2 72.3%
-(run 23), but setup after global routing was then 35 ps worse, and the
-blockages are not yet in the flow. The layout meets
+short leg draw the logic east. Closed to global placement by four
+blockages, they let the lanes keep 94.8%, 92.5% and 87.9% (run 23b), but
+setup after global routing was then 30 ps worse, and the blockages are not
+yet in the flow. The layout meets
 timing with the logic where it is, and the set-choice loop keeps at least
 +316.3 ps at SS in run 19. Scan stitching, ``repair_design``,
 legalization and ``repair_timing`` follow. Every signal port gets a

@@ -33,7 +33,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 20  ECO on run 19, stopped              d969855 -59.9      not meas. +4.7   n/a      0     not measured  Run 20: the ECO on run 19's layout, stopped on the change limit
 21  ECO on run 19; sign-off             725b754 +4.3       0.0       +3.0   n/a      0     7,805.1       Run 21: the ECO on run 19's layout, closed
 22  placement probes, regions           d453182 +18.3 plc. 0.0       n/a    n/a      n/a   7,329.5 plc.  Run 22: placement probes for the candidate regions
-23  short leg blocked, global route     d453182 -66.4 grt  -437.6    +3.6   0        n/a   7,340.8 plc.  Run 23: the short leg closed to global placement
+23  short leg blocked, global route     d453182 -61.3 grt  -211.1    +7.1   0        n/a   7,355.1 plc.  Run 23: the short leg closed to global placement
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -45,5 +45,5 @@ wires on M5, and from run 9 on the timing is sign-off's, from extracted parasiti
 ``cell_area_um2``.
 Run 22 is eight placement probes with the flow's placement script changed. Its row gives the
 probe with a target density of 0.75, with WNS and area from that placement (marked plc.).
-Run 23 stopped after global routing, with a copy of the placement script. Its WNS, TNS and
-hold are those of global routing (marked grt), and its area is that of placement.
+Run 23 stopped after global routing, with a copy of the placement script. Its row gives run
+23b, with WNS, TNS and hold from global routing (marked grt) and area from placement.

@@ -28,9 +28,9 @@ eight chains, four-state run, bench figures, SLVT share, utilization, pin order)
 floorplan check passes with two items open: the candidate logic of lanes 1 and 2 lies
 mostly outside its region (30.4% and 5.9% inside, target 80%), which three attempts have
 not changed (runs 3 and 22). These two rows are the whole pending list. The layout meets
-timing with that logic where it is. Run 23 closed the short leg's open rows to global
-placement and took the shares to 93.3%, 83.3% and 72.3%, with setup 35 ps worse after
-global routing; that change is the lead for the next closure run and is not in the flow.
+timing with that logic where it is. Run 23b closed the short leg's open rows to global
+placement and took the shares to 94.8%, 92.5% and 87.9%, with setup 30 ps worse after
+global routing. That change is the lead for the next closure run and is not in the flow.
 
 The ECO revision is signed off too. Run 21 put the ECO on run 19's layout with the stage
 of commit 725b754, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS: 29
@@ -86,7 +86,7 @@ for hold. Each run has a record under `runs/`, listed in its index.
 | SLVT cells | at most 25% | 7.1% of 57,911 cells | 7.2% of 58,151 cells | base run 19, ddc3340; ECO run 21, f13ab57 |
 | Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.92 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.94 mW | base run 19, ddc3340; ECO run 21, f13ab57 |
 | DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 82.7%, 30.4%, 5.9% in lanes 0, 1, 2; lanes 1 and 2 open | same placement | base run 19, floorplan check of b9bddc9; run 22 |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 82.7%, 30.4%, 5.9% in lanes 0, 1, 2; lanes 1 and 2 open | same placement | base run 19, floorplan check of b9bddc9; runs 22 and 23 |
 | Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 19, ddc3340; ECO run 21, f13ab57 |
 | Placed cells | about 48,000, corrected to about 58,000 | 57,911 (48,735 without buffers and ties), 4,369 hold buffers | 58,151 (49,282 without buffers and ties); 51,838 synthesized | base run 19, ddc3340; ECO run 21, f13ab57 |
 | ECO size | at most 300 instances added, moved or resized | n/a | 298 added, 0 moved, 0 resized (58 removed), by sign-off's frozen figures | base run 19, ddc3340; ECO run 21, f13ab57 |
