@@ -21,6 +21,20 @@ if {[set unmatched [regexp -all {not found} $messages]]} {
   exit 1
 }
 
+# Clock the lane gates ahead of their registers
+# The tree puts each lane gate's clock pin about 300 ps ahead of the registers at SS (run 23b:
+# 134 ps against a mean of 442 ps), so the gate's enable loses that much of the period once
+# the tree is built. With ideal clocks the placer would not see it. The estimate applies to
+# the gate's clock pin alone, since the gated clock pin is set back to zero.
+set gate_clock_lead 300
+set gate_clock_pins [get_pins -hierarchical *u_clock_gate.u_cell/CLK]
+if {[llength $gate_clock_pins] != $lane_count} {
+  puts "place: ERROR [llength $gate_clock_pins] lane gate clock pins found, $lane_count expected"
+  exit 1
+}
+set_clock_latency -$gate_clock_lead $gate_clock_pins
+set_clock_latency 0 [get_pins -hierarchical *u_clock_gate.u_cell/GCLK]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -69,6 +83,55 @@ foreach region [$block getRegions] {
     [llength $cells] $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
 }
 
+# Close the short leg's open rows to global placement
+# Filled to a third of the slices' density, they draw each lane's cost logic east, away from
+# its code table (runs 22 and 23 in runs/). Hard blockages cover the rows south and west of the
+# short tables and the gaps between their columns while global placement runs. They go again
+# before legalization, so that repair, the tree and the tap cells keep every row. The south
+# rows along the edge stay open for the ring station.
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set short_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern $short_macro_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend short_boxes [$inst getBBox]
+      break
+    }
+  }
+}
+if {[llength $short_boxes] != 2 * $lane_count} {
+  puts "place: ERROR [llength $short_boxes] short tables found, [expr {2 * $lane_count}] expected"
+  exit 1
+}
+set column_edges {}
+set short_bottom [$core yMax]
+foreach box $short_boxes {
+  dict set column_edges [$box xMin] [$box xMax]
+  set short_bottom [expr {min($short_bottom, [$box yMin])}]
+}
+set leg_west [expr {[$notch xMin] - round($notch_strip_width * $dbu)}]
+set ring_rows_height 10.8
+set leg_south [expr {[$core yMin] + round($ring_rows_height * $dbu)}]
+set leg_top [expr {$short_bottom - $halo}]
+set closures [list [list $leg_west $leg_south [$core xMax] $leg_top]]
+set west_edge $leg_west
+foreach column_west [lsort -integer [dict keys $column_edges]] {
+  lappend closures [list $west_edge $leg_top [expr {$column_west - $halo}] [$notch yMin]]
+  set west_edge [expr {[dict get $column_edges $column_west] + $halo}]
+}
+set short_leg_blockages {}
+foreach box $closures {
+  lassign $box x0 y0 x1 y1
+  lappend short_leg_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  puts [format "place: short leg closed from (%.3f, %.3f) to (%.3f, %.3f) um" \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 # Place timing and routability driven
 # The candidate regions guide the floorplan only. Spreading their cells over the region rows
 # separated the registers from their logic and cost 160 ps (run 3 in runs/), so the placer
@@ -76,6 +139,11 @@ foreach region [$block getRegions] {
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density
 puts "place: global placement after [expr {[clock seconds] - $start}] s"
+
+# Open the short leg again
+foreach blockage $short_leg_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 write_db $::env(PNR_DIR)/4_gpl.odb
 puts "place: wrote $::env(PNR_DIR)/4_gpl.odb"
 
