@@ -327,6 +327,6 @@ fails it until its row is removed.
 ``make check-floorplan-fault`` shows the check failing on three altered
 inputs. One is a settings file in ``tests/cases`` that lets signals route up
 to M9. Another is a script there that moves a short SRAM into the notch of a
-copy of ``4_place.odb`` and turns it by 90 degrees. The third is an empty
-pending list, which turns the open region shares of lanes 1 and 2 into
-failures.
+copy of ``4_place.odb`` and turns it by 90 degrees. The third is a pending
+list in ``tests/cases`` that still names lane 1's region share, which the
+placement meets.

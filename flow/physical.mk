@@ -186,9 +186,9 @@ check-floorplan-fault: $(PNR_DIR)/4_place.odb $(PNR_DIR)/3_scan.odb
 	  > $(PNR_DIR)/logs/fault_database_check.log 2>&1 || status=$$?; \
 	  grep -E '^check_floorplan: (FAIL|[0-9]+ passed)' $(PNR_DIR)/logs/fault_database_check.log || true; \
 	  if [ $$status -eq 0 ]; then echo "fault: the check passed the altered database"; exit 1; fi
-	@echo "fault: an empty pending list, which leaves the region shares of lanes 1 and 2 unlisted"
-	@status=0; CHECK_DB=$(PNR_DIR)/4_place.odb CHECK_SETTINGS=$(PNR_SCRIPTS)/settings.tcl CHECK_PENDING=/dev/null $(FLOORPLAN_CHECK) \
+	@echo "fault: a pending list that still names lane 1's region share, which is met"
+	@status=0; CHECK_DB=$(PNR_DIR)/4_place.odb CHECK_SETTINGS=$(PNR_SCRIPTS)/settings.tcl CHECK_PENDING=tests/cases/pending_met_share $(FLOORPLAN_CHECK) \
 	  > $(PNR_DIR)/logs/fault_pending.log 2>&1 || status=$$?; \
 	  grep -E '^check_floorplan: (FAIL|[0-9]+ passed)' $(PNR_DIR)/logs/fault_pending.log || true; \
-	  if [ $$status -eq 0 ]; then echo "fault: the check passed without the pending rows"; exit 1; fi
+	  if [ $$status -eq 0 ]; then echo "fault: the check passed with a met item on the pending list"; exit 1; fi
 	@echo "fault: the check failed on all three altered inputs"
