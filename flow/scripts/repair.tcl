@@ -177,6 +177,32 @@ dict for {pin clocks} $arrivals {
 puts [format "repair: %d of %d port registers later than %.0f ps after the mean %.1f ps moved to an earlier leaf" \
   $moved_registers $late $port_skew_limit $clock_mean(slow)]
 
+# Delay early port registers by a buffer at their clock pin
+# In run 24 the last register of the output valid's delay line came out 47.7 ps ahead of the
+# mean at SS after the tree, on a leaf of the ungated tree with no later leaf within the tree
+# stage's reach. A buffer of its own at the clock pin delays such a register by about 25 ps at
+# SS and 17 ps at FF.
+set early 0
+dict for {pin clocks} $arrivals {
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  if {![dict exists $port_registers $inst_name] || ![dict exists $clocks clk slow]} {
+    continue
+  }
+  set offset [expr {[pin_arrival $pin slow] - $clock_mean(slow)}]
+  if {$offset >= -$port_skew_limit} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$leaf getName]] -load_pins [sta::find_pin $pin] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_delay -net_name port_delay
+  incr early
+  puts [format "repair: %s on %s, %+.1f ps of the mean at SS, clocked through a buffer of its own" \
+    $inst_name [$leaf getName] $offset]
+}
+puts [format "repair: %d port registers earlier than %.0f ps before the mean delayed by a buffer" $early $port_skew_limit]
+
 set held {}
 foreach port [all_inputs] {
   set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
