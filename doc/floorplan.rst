@@ -252,32 +252,44 @@ Placement
 The stage stops if a constraint in ``PNR_SDC`` matches nothing, and, once
 the chains are stitched, if any endpoint is unconstrained.
 
-The candidate regions size the floorplan, but the placer does not hold
-them. Global placement is timing and routability driven over the whole L.
-Lane 0's candidate logic stays in its region, while lane 1's fills lane 2's
-part of the middle band and lane 2's is placed in the short leg beside its
-dither unit, west of the short tables (the picture in the README). The
-floorplan check measures this after placement. On run 19 it gives:
+The candidate regions size the floorplan, and the placer keeps each lane's
+candidate logic in its own region without a fence. Global placement is
+timing and routability driven over the whole L. While it runs, hard
+placement blockages close the rows of the short leg south and west of the
+short tables and the gaps between their columns. Those rows are filled to a
+third of the slices' density, and left open they draw each lane's cost logic
+east, away from its code table (runs 22 and 23). The blockages are derived
+from the notch, the free strip and the short tables' positions. They leave
+the lowest 10.8 um of the short leg open for the ring station and are
+removed before legalization, so that the tap cells, repair and the clock
+tree still use every row.
+
+Each lane's clock gate gets its clock about 300 ps ahead of the lane's
+registers once the tree is built (134 ps against a mean of 442 ps at SS in
+run 23b). With ideal clocks the placer would not see that the gate's enable
+loses this time, and in run 23b the core reset's path into the gates missed
+by 61 ps after global routing. The stage therefore sets a clock latency of
+-300 ps on each gate's clock pin and 0 on its gated clock pin for placement
+alone. In run 24 the gates' enable paths then met after the tree.
+
+The floorplan check measures the share of each lane's candidate cells inside
+its region after placement. On run 24 it gives:
 
 ==== ================= ============== =====================================
 Lane Cells in region   Cells' centre  Distance to the code table's nearest
                                       pin
 ==== ================= ============== =====================================
-0    7,287 of 8,813    (37.5, 84.2)   19.8 um
-1    2,630 of 8,665    (133.6, 90.1)  56.4 um
-2    516 of 8,781      (205.1, 55.0)  67.9 um
+0    8,375 of 8,805    (29.3, 85.5)   11.5 um
+1    7,955 of 8,639    (91.2, 88.9)   14.2 um
+2    7,633 of 8,777    (151.3, 88.1)  14.4 um
 ==== ================= ============== =====================================
 
-The target is 80%, so lanes 1 and 2 miss it and stand in the pending list.
-Placer groups on the regions, a higher target density and a start inside
-the regions did not hold them either (runs 3 and 22). The open rows of the
-short leg draw the logic east. Closed to global placement by four
-blockages, they let the lanes keep 94.8%, 92.5% and 87.9% (run 23b), but
-setup after global routing was then 30 ps worse, and the blockages are not
-yet in the flow. The layout meets
-timing with the logic where it is, and the set-choice loop keeps at least
-+316.3 ps at SS in run 19. Scan stitching, ``repair_design``,
-legalization and ``repair_timing`` follow. Every signal port gets a
+The target is 80%. Run 19, placed without the blockages, kept only 30.4%
+and 5.9% in lanes 1 and 2, and placer groups, a higher target density and a
+start inside the regions did not change that (runs 3 and 22).
+
+Scan stitching, ``repair_design``, legalization and ``repair_timing``
+follow. Every signal port gets a
 ``BUFx2`` of its own after stitching, so that the scan ports get one too.
 ``buffer_ports`` leaves out the inputs that case analysis holds
 (``scan_en``, ``scan_mode``) and the scan outputs, whose AND gates are then

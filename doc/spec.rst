@@ -351,10 +351,10 @@ Region density at the floorplan  floorplan stage, 6 sets         38.3%
 
 Each lane's candidate region is its south channel plus its share of the
 middle band, and the plan places the recurrence flops in it against the two
-candidate macros. Placement holds this for lane 0 only. Lane 1's logic
-reaches into lane 2's part of the band and lane 2's lies in the short leg,
-as *Floorplan*, section "Placement", shows with the measured shares. The middle band also carries the input transport and the
-score unit. The floorplan check holds each region under 55% at the
+candidate macros. Placement holds this for every lane once the short leg's
+open rows are closed to global placement, as *Floorplan*, section
+"Placement", shows with the measured shares. The middle band also carries
+the input transport and the score unit. The floorplan check holds each region under 55% at the
 floorplan, because the cell density of the whole L outside the macros
 (about 22%) hides crowded channels. Repair and hold buffers are expected to
 add 16 to 31% to the region's cells, which takes it to about 56% inside the
