@@ -14,10 +14,14 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS)
 
 # Run one stage, keep its log and show its own progress lines
+# OpenROAD reads its main script a command at a time, and an edit of place.tcl during run 24
+# broke that run. The stage is therefore sourced from a one-line script, since Tcl reads a
+# sourced file whole.
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "pnr: $(1)"
-	@status=0; $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	@echo "source $(PNR_SCRIPTS)/$(1).tcl" > $(PNR_DIR)/logs/$(2).tcl
+	@status=0; $(PNR_RUN) $(PNR_DIR)/logs/$(2).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	  grep -E '^[a-z_]+: ' $(PNR_DIR)/logs/$(2).log || true; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_DIR)/logs/$(2).log; exit $$status; fi
 endef
