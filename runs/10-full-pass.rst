@@ -41,9 +41,10 @@ Global routing::
     M7              818854          4920            0.60%             0 /  0 /  0
     Total          5304207        749163           14.12%             0 /  0 /  0
 
-The congestion picture (``runs/img/congestion.png``, from ``make pnr-pictures``) colors
-each grid cell by the GUI's routing congestion map, white at 0 and red at full. The floor of
-about 28% everywhere is the power grid and the 25% capacity adjustment. The notch shows as
+The congestion picture of run 10 (from ``make pnr-pictures``, committed with this record as
+``runs/img/congestion.png``, which now holds the latest closure run's map) colors each grid
+cell by the GUI's routing congestion map, white at 0 and red at full. The floor of about 28%
+everywhere is the power grid and the 25% capacity adjustment. The notch shows as
 full because it is blocked on every layer. The densest cells lie in the middle band and in
 lane 1's south channel, where lane 1's candidate logic spills east.
 

@@ -5,32 +5,31 @@ laser-projector DLP controller. Its three lanes, one per color, each take one
 12-bit pixel per cycle at 1,188 MHz and return a 24-subfield bit pattern to
 the bit-plane formatter 14 cycles later. Tables and settings load through a
 daisy-chained register ring on its own 100 MHz clock. The block is flat, in
-ASAP7, with 18 SRAM macros and 57,911 placed cells on an L-shaped outline
+ASAP7, with 18 SRAM macros and 58,013 placed cells on an L-shaped outline
 whose notch holds the formatter's buffer. It comes in two revisions: the base,
 and an ECO revision in which the switching penalty doubles when the previous
 pixel itself changed set.
 
 ![Routed layout of crm](runs/img/layout.png)
 
-The picture shows run 19's routed layout of the base, drawn by `flow/scripts/picture.tcl`
+The picture shows run 24's routed layout of the base, drawn by `flow/scripts/picture.tcl`
 (`make pnr-pictures`). SRAMs are grey-blue and the notch is dark grey. Lanes
 0, 1 and 2 are red, green and blue: named registers in a light shade,
 candidate and set-choice logic in a dark one. The ring station is purple,
 other cells orange, filler and taps are left out, and the candidate regions
-of the floorplan are pale yellow. The congestion map of the global route that
-runs 14 to 19 share is `runs/img/congestion.png`.
+of the floorplan are pale yellow. The congestion map of run 24's global route
+is `runs/img/congestion.png`.
 
-The base is signed off. Run 19 (flow at commit d453182) gave SIGNOFF PASS with
-`signoff run signoff/crm.toml --record`: 28 checks passed, with setup +4.3 ps at SS, hold
-+4.3 ps at FF, port register skew 39.9 ps at SS against 42.1 ps, clock pin slew 32.7 ps at
-TT, 59.92 mW and 1.84% of IR drop. Every own check passes on that layout (scan shift of the
-eight chains, four-state run, bench figures, SLVT share, utilization, pin order). The
-floorplan check passes with two items open: the candidate logic of lanes 1 and 2 lies
-mostly outside its region (30.4% and 5.9% inside, target 80%), which three attempts have
-not changed (runs 3 and 22). These two rows are the whole pending list. The layout meets
-timing with that logic where it is. Run 23b closed the short leg's open rows to global
-placement and took the shares to 94.8%, 92.5% and 87.9%, with setup 30 ps worse after
-global routing. That change is the lead for the next closure run and is not in the flow.
+The base is signed off. Run 24 (flow at commit 258b4f4) gave SIGNOFF PASS with
+`signoff run signoff/crm.toml --record`: 28 checks passed, with setup +4.6 ps at SS, hold
++10.9 ps at FF, port register skew 38.6 ps at SS against 42.1 ps, clock pin slew 47.7 ps at
+TT, 59.87 mW and 1.84% of IR drop. Every own check passes on that layout (scan shift of the
+eight chains, four-state run, bench figures, SLVT share, utilization, pin order), and so
+does the floorplan check, with nothing open: lanes 0, 1 and 2 keep 95.1%, 92.1% and 87.0% of
+their candidate logic in their regions. Placement closes the short leg's open rows while global
+placement runs, which holds the regions, and clocks the lane gates early to match the tree.
+The pending list is empty. Run 19, the layout of release 1.0, also passed sign-off but kept
+only 30.4% and 5.9% of lanes 1 and 2 in their regions.
 
 The ECO revision is signed off too. Run 21 put the ECO on run 19's layout with the stage
 of commit 725b754, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS: 29
@@ -73,27 +72,27 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.3 ps at SS, +164.1 ps at TT, +229.7 ps at FF | +4.3 ps at SS, +164.8 ps at TT, +229.8 ps at FF | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Hold | met at SS and FF, 10 ps uncertainty | +15.1 ps at SS, +12.9 ps at TT, +4.3 ps at FF | +13.9 ps at SS, +12.2 ps at TT, +3.0 ps at FF | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Scan shift | 100 MHz | setup +269.8 ps at SS, hold as above; 8 chains shift in simulation | setup +268.3 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Port register skew | within 5% of the period of the mean | 39.9 ps at SS, 40.6 ps at TT and FF against 42.1 ps | 39.7 ps at SS, 40.5 ps at TT and FF | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Clock pin slew at TT | at most 60 ps | 32.7 ps | 35.2 ps | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 19, ddc3340; ECO bench, f13ab57 |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.3 ps at SS, +164.8 ps at TT, +229.8 ps at FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +13.9 ps at SS, +12.2 ps at TT, +3.0 ps at FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +268.3 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 39.7 ps at SS, 40.5 ps at TT and FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Clock pin slew at TT | at most 60 ps | 47.7 ps | 35.2 ps | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 24, 258b4f4; ECO bench, f13ab57 |
 | Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, ddc3340 and f13ab57 |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
-| Recurrence setup slack | at least 150 ps kept in the base | +316.3, +370.6, +410.9 ps in lanes 0, 1, 2 at SS | +304.0, +377.3, +375.8 ps in lanes 0, 1, 2 at SS | base run 19, ddc3340; ECO run 21, f13ab57 |
-| SLVT cells | at most 25% | 7.1% of 57,911 cells | 7.2% of 58,151 cells | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.92 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.94 mW | base run 19, ddc3340; ECO run 21, f13ab57 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 82.7%, 30.4%, 5.9% in lanes 0, 1, 2; lanes 1 and 2 open | same placement | base run 19, floorplan check of b9bddc9; runs 22 and 23 |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 19, ddc3340; ECO run 21, f13ab57 |
-| Placed cells | about 48,000, corrected to about 58,000 | 57,911 (48,735 without buffers and ties), 4,369 hold buffers | 58,151 (49,282 without buffers and ties); 51,838 synthesized | base run 19, ddc3340; ECO run 21, f13ab57 |
-| ECO size | at most 300 instances added, moved or resized | n/a | 298 added, 0 moved, 0 resized (58 removed), by sign-off's frozen figures | base run 19, ddc3340; ECO run 21, f13ab57 |
+| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +304.0, +377.3, +375.8 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.2% of 58,151 cells | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.94 mW | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement | base run 24, floorplan check of 258b4f4; ECO run 21 on run 19's placement (82.7%, 30.4%, 5.9%) |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,151 (49,282 without buffers and ties); 51,838 synthesized | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
+| ECO size | at most 300 instances added, moved or resized | n/a | 298 added, 0 moved, 0 resized (58 removed), by sign-off's frozen figures | ECO run 21 (on run 19), f13ab57 |
 
-The base's figures are sign-off's on run 19 (flow of commit d453182, recorded in commit
-ddc3340), and the ECO revision's on run 21 (stage of commit 725b754, recorded in commit
-f13ab57), with the own checks on the same layouts.
+The base's figures are sign-off's on run 24 (flow of commit 258b4f4), and the ECO
+revision's on run 21 (stage of commit 725b754, recorded in commit f13ab57), which put the ECO
+on run 19's layout, with the own checks on the same layouts.
 
 The estimate of about 48,000 placed cells is the requirements'. The specification corrects
 it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
