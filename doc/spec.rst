@@ -453,7 +453,7 @@ arrival to the earliest, nearest neighbour first inside a leaf. Every hop
 between leaves then goes to an equal or earlier clock and needs no hold
 buffer. A hop inside a leaf can still need one where the capturing flop lies
 further down the leaf's wire, and run 14 kept 2,972 such buffers of its
-4,337 (run 19: 4,369 in all). Shift setup has the 10 ns period of ``shift``.
+4,337 (run 19: 4,369 in all, run 24: 2,941 of 4,340). Shift setup has the 10 ns period of ``shift``.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean arrival at the registers, and setup and hold are repaired
@@ -528,7 +528,8 @@ The first synthesis at six sets, the fewest that the requirements allow,
 gave 51,247 cells, against about 37,500 in the table above, and the placed
 design holds more buffers than planned. The estimate of about 48,000 placed
 cells cannot be reached without dropping function, so the planned size is
-corrected to the measured figures of runs 14 and 19:
+corrected to the measured figures of runs 14, 19 and 24 (58,013 placed cells in run 24,
+57,911 in run 19):
 
 =============================== ================== ======================
 Part                            First estimate     Corrected plan
@@ -539,7 +540,7 @@ Clock tree                      about 5,000 to     about 1,000
                                 8,000 with repair
 Hold buffers                    about 4,200        about 4,300
 Buffers of routing repair                          about 900
-Placed                          about 48,000       about 58,000 (57,911)
+Placed                          about 48,000       about 58,000 (58,013)
 =============================== ================== ======================
 
 Sign-off counts 48,735 cells without buffers and ties in the layouts of runs 14 and 19,
