@@ -49,6 +49,23 @@ proc flavor_step {master_name step} {
   return [expr {$master eq "NULL" ? "" : $master}]
 }
 
+# Name the ECO's new flops, the endpoints' cells that no scan chain of the base holds
+set base_flops {}
+set chain_file [open $::env(ECO_BASE_CHAINS)]
+while {[gets $chain_file line] >= 0} {
+  if {[regexp {^\d+\s+\d+\s+(\S+)} $line -> name]} {
+    dict set base_flops $name 1
+  }
+}
+close $chain_file
+set new_flops {}
+foreach name $eco_endpoints {
+  set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {![dict exists $base_flops $inst_name]} {
+    dict set new_flops $inst_name 1
+  }
+}
+
 # Give the worst slack in ps of one kind over the whole design
 proc design_slack {delay} {
   return [expr {[sta::worst_slack_cmd $delay] * 1e12}]
@@ -56,10 +73,13 @@ proc design_slack {delay} {
 
 # Mend the design's last misses by flavor swaps on its worst paths, one cell at a time
 # A swap keeps the cell's footprint and pins, so the routing and the extracted parasitics
-# stand and no second route is needed. Flops and clock gates keep their flavor. Setup takes the slowest stage of the worst path one
+# stand and no second route is needed. Setup takes the slowest stage of the worst path one
 # flavor faster, and hold the fastest stage one flavor slower. A swap that takes the other
 # check below zero, or below where it stood, is undone. Each swap of a base cell counts as a
 # resized instance, so the budget is what the change limit leaves.
+# The base's flops and the clock gates keep their flavor. A new flop may go one flavor
+# slower for hold, because the stay flop sits on a later leaf than the history flop, and on
+# run 24's layout the scan hop between them, with no gate on it, missed hold by 2.9 ps.
 proc mend_by_flavor {delay budget} {
   set other [expr {$delay eq "max" ? "min" : "max"}]
   set step [expr {$delay eq "max" ? 1 : -1}]
@@ -76,9 +96,10 @@ proc mend_by_flavor {delay budget} {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       set inst [expr {[$pin instance] eq [sta::top_instance] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
-      if {$previous ne "" && $inst ne "NULL" && [sta::pin_direction $pin] eq "output" && ![dict exists $tried [$inst getName]]
-          && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
-        set stage [expr {$arrival - $previous}]
+      set new_flop [expr {$inst ne "NULL" && $delay eq "min" && [dict exists $::new_flops [$inst getName]]}]
+      if {($previous ne "" || $new_flop) && $inst ne "NULL" && [sta::pin_direction $pin] eq "output"
+          && ![dict exists $tried [$inst getName]] && (![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] || $new_flop)} {
+        set stage [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
         set faster [flavor_step [[$inst getMaster] getName] $step]
         if {$faster ne "" && ($best eq "" || ($delay eq "max" ? $stage > $best_delay : $stage < $best_delay))} {
           set best $inst
@@ -162,8 +183,9 @@ puts [format "eco: %d flavor swaps, design setup %+.1f ps, hold %+.1f ps; ECO fl
   $swaps [design_slack max] [design_slack min] $setup_slack $hold_slack]
 
 # Count the changes against the base
-# A flavor swap of a copied gate stays an added cell, and one of a base cell is a resize.
-set copied {}
+# A flavor swap of a copied gate or a new flop stays an added cell, and one of a base cell is
+# a resize.
+set copied $new_flops
 foreach name $copied_gates {
   dict set copied $name 1
 }
