@@ -12,10 +12,8 @@ clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
-run 19 and the ECO revision's from run 21 (``runs/``). Both revisions passed sign-off on
-those runs. The pending list holds only the floorplan check's region share of lanes 1 and 2,
-a miss against the plan's placement that costs no timing and changes nothing at the
-boundary.
+run 24 and the ECO revision's from run 25, which put the ECO on run 24's layout
+(``runs/``). Both revisions passed sign-off on those runs, and the pending list is empty.
 
 Clocks
 ------
@@ -29,9 +27,9 @@ Clock        Edge    ``func``          ``shift``    Notes
 
 The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
-insertion delay of each clock is in the Liberty views. In run 19 the mean
-arrival at the registers of ``clk`` was 379.4 ps at SS and 238.1 ps at FF,
-and that of ``ring_clk`` 132.7 ps and 77.7 ps. The ECO keeps the clock tree,
+insertion delay of each clock is in the Liberty views. In run 24 the mean
+arrival at the registers of ``clk`` was 375.7 ps at SS and 236.3 ps at FF,
+and that of ``ring_clk`` 141.6 ps and 85.1 ps. The ECO keeps the clock tree,
 so the ECO revision's arrivals differ only by the wires that it routed again.
 
 ============================== ============ ======================================================
@@ -105,8 +103,8 @@ The specification's static IR-drop limit is 2% per rail, 14 mV at the typical
 corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
-0.3 mW while idle. Sign-off measured 59.92 mW at the sustained workload in
-run 19, of which 53.35 mW in the SRAMs, and a static drop of 1.84% per rail
+0.3 mW while idle. Sign-off measured 59.87 mW at the sustained workload in
+run 24, of which 53.37 mW in the SRAMs, and a static drop of 1.84% per rail
 from the bump points that the specification describes.
 
 Scan

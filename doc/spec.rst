@@ -1036,7 +1036,9 @@ Left for flavor swaps of the base's cells                   2
 Limit                                                       300
 ================================================ ========== ============
 
-The kit-cell form fits the limit with 2 instances to spare. Legalization
+The kit-cell form fits the limit with 2 instances to spare. On run 24's layout the edit
+added 295 (96 or 97 cells a lane and no far-input buffer) and left 5 (run 25). A flavor swap
+of a new flop, which the mend can make for hold, counts as nothing either. Legalization
 moves only new cells, so it adds nothing to the count, and a change of a new
 cell's Vt or size costs nothing either. A register that drives a new input
 more than 50 um away gets a buffer beside it, so that the new wire does not

@@ -8,7 +8,7 @@ ECO_BASE_CHAINS ?= $(firstword $(wildcard $(ECO_BASE_DIR)/5_scan_chains.txt) $(E
 ECO_NETLIST ?= build/eco/flow/results/crm/1_synth.v
 ECO_SDC ?= constraints/crm_func.sdc
 ECO_CHANGE_LIMIT ?= 300
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_TRIAL ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3

@@ -35,6 +35,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 22  placement probes, regions           d453182 +18.3 plc. 0.0       n/a    n/a      n/a   7,329.5 plc.  Run 22: placement probes for the candidate regions
 23  short leg blocked, global route     d453182 -61.3 grt  -211.1    +7.1   0        n/a   7,355.1 plc.  Run 23: the short leg closed to global placement
 24  routed, repaired, GDS; sign-off     258b4f4 +4.6       0.0       +10.9  0        0     7,783.8       Run 24: closure with every lane in its region
+25  ECO on run 24; sign-off             f647e80 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 25: the ECO on run 24's layout
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the

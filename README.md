@@ -31,18 +31,21 @@ placement runs, which holds the regions, and clocks the lane gates early to matc
 The pending list is empty. Run 19, the layout of release 1.0, also passed sign-off but kept
 only 30.4% and 5.9% of lanes 1 and 2 in their regions.
 
-The ECO revision is signed off too. Run 21 put the ECO on run 19's layout with the stage
-of commit 725b754, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS: 29
-checks passed, the frozen check found the clock tree, ports, pins, pin order and outline
-unchanged, and the changed instances are 298 of the 300 allowed (298 added, none moved or
-resized). Setup is +4.3 ps at SS and hold +3.0 ps at FF, and the set-choice loop, now four
-registers a lane, keeps +304.0 ps or more at SS. Every own check passes on the ECO layout as
+The ECO revision is signed off too. Run 25 put the ECO on run 24's layout with the ECO
+stage of commit f647e80, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS:
+29 checks passed, the frozen check found the clock tree, ports, pins, pin order and outline
+unchanged, and the changed instances are 295 of the 300 allowed (295 added, none moved or
+resized). Setup is +4.0 ps at SS and hold +5.8 ps at FF, and the set-choice loop, now four
+registers a lane, keeps +358.5 ps or more at SS. Every own check passes on the ECO layout as
 well. The ECO holds `lowest_s7` through bubbles, so that one compare per lane against that
-set decides the doubled penalty (see the specification, section "ECO revision").
+set decides the doubled penalty (see the specification, section "ECO revision"). Run 21,
+the same ECO on run 19's layout, also passed sign-off and is the ECO revision of release
+1.0.
 
 ## Release 1.0
 
-Release 1.0 was made on commit f13ab57. `signoff run signoff/crm.toml --release` gave
+Release 1.0 was made on commit f13ab57, on the layouts of runs 19 and 21. No release has
+been made on runs 24 and 25 yet. `signoff run signoff/crm.toml --release` gave
 SIGNOFF PASS for the base (29 checks passed) on run 19's layout, and `signoff run
 signoff/crm_eco.toml --release` gave SIGNOFF PASS for the ECO revision (30 checks passed)
 on run 21's layout, with nothing open. The release holds both revisions' GDS and hand-off
@@ -72,27 +75,27 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.3 ps at SS, +164.8 ps at TT, +229.8 ps at FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +13.9 ps at SS, +12.2 ps at TT, +3.0 ps at FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +268.3 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 39.7 ps at SS, 40.5 ps at TT and FF | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Clock pin slew at TT | at most 60 ps | 47.7 ps | 35.2 ps | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s, ECO bench through sign-off | run 24, 258b4f4; ECO bench, f13ab57 |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, ddc3340 and f13ab57 |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Clock pin slew at TT | at most 60 ps | 47.7 ps | 46.8 ps | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 24, 258b4f4; ECO run 25, f647e80 |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
-| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +304.0, +377.3, +375.8 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.2% of 58,151 cells | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.94 mW | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement | base run 24, floorplan check of 258b4f4; ECO run 21 on run 19's placement (82.7%, 30.4%, 5.9%) |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,151 (49,282 without buffers and ties); 51,838 synthesized | base run 24, 258b4f4; ECO run 21 (on run 19), f13ab57 |
-| ECO size | at most 300 instances added, moved or resized | n/a | 298 added, 0 moved, 0 resized (58 removed), by sign-off's frozen figures | ECO run 21 (on run 19), f13ab57 |
+| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4; ECO run 25, f647e80 |
+| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.4% of 58,252 cells | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 24, 258b4f4; ECO run 25, f647e80 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement, ECO cells beside the state flops | base run 24, floorplan check of 258b4f4; ECO run 25, f647e80 |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4; ECO run 25, f647e80 |
+| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,252; 51,838 synthesized | base run 24, 258b4f4; ECO run 25, f647e80 |
+| ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80 |
 
 The base's figures are sign-off's on run 24 (flow of commit 258b4f4), and the ECO
-revision's on run 21 (stage of commit 725b754, recorded in commit f13ab57), which put the ECO
-on run 19's layout, with the own checks on the same layouts.
+revision's on run 25 (ECO stage of commit f647e80 on run 24's layout), with the own checks on
+the same layouts.
 
 The estimate of about 48,000 placed cells is the requirements'. The specification corrects
 it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
