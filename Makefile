@@ -181,6 +181,8 @@ signoff-eco: $(FINAL_STAGES) eco-src eco-synth eco-layout
 	done; \
 	echo "signoff: clock report and set-choice loop of the ECO layout"; \
 	grep -E '^(clock_report|loop_slack): ' build/eco/pnr/logs/6_final.log || failed="$$failed clock-report"; \
+	echo "signoff: clock arrival at every register against the base"; \
+	$(MAKE) --no-print-directory eco-arrivals || failed="$$failed eco-arrivals"; \
 	if [ -n "$$failed" ]; then echo "signoff: ECO FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: ECO, all checks passed"
 

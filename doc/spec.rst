@@ -1051,6 +1051,23 @@ that decision is ready about 420 ps after the clock edge in lane 0, and the
 limit adder and compares behind it take about 490 ps, more than the 817 ps
 that the period leaves together.
 
+The requirements estimate the change at one history flop per lane and about
+40 to 90 gates in all, and the plan at about 60 gates: the flop, a 3-bit
+inequality and a 12-bit 2-to-1 multiplexer per lane. That estimate assumes
+that the loop still compares ``e_s`` with the penalty. The base's
+restructuring moved every compare a stage ahead of the loop, which now only
+selects one of the precomputed stay bits (see *Restructured form*). The
+doubled penalty therefore needs a compare of its own ahead of the loop, on
+the one set ``q`` that can need it. That set is chosen a cycle ahead, so each
+lane selects ``c_q`` and ``p_q`` from its six sets (44 cells with the select
+lines), compares them with ``m + 2P`` (30 cells) and registers the result in a
+second flop, ``stay2_s7``. With the hold of ``lowest_s7`` and the next value
+of ``h`` this is 81 kit cells and 2 flops a lane, and the gates copied for the
+next value of ``state`` bring the edit to 96 or 97 cells a lane, 295 in all.
+That is about three times the upper end of the estimate, within the limit of
+300. The cheaper form that doubles ``P`` for every set at the limit adder
+would come close to the estimate but misses the period, as shown above.
+
 The first layouts of the ECO (runs 15 and 16) selected ``q`` between
 ``lowest_s7`` and the state by ``valid_s7``. Routed and extracted, the compare
 into ``stay2_s7`` missed setup at SS by 237.8 and 269.2 ps, because the select
@@ -1085,8 +1102,25 @@ to the centre of the state flops, because they close the loop. Each new input
 moves to the nearest copy of its signal in the base's buffer trees, and a
 register that drives a new input more than 50 um away gets a ``BUFx4`` beside
 it. Legalization runs with every unchanged cell locked. Copied gates on paths
-with less than 200 ps of setup slack on the placement estimate go to SLVT,
-and the whole layout is routed again from its guides.
+with less than 200 ps of setup slack on the placement estimate go to SLVT.
+
+Only the nets that the change needs are routed again, and every other wire of
+the base stays as it was, the clock tree's included. The stage drops the
+wires of the nets whose pins changed, which includes the clock leaves that
+gain a flop, and of the signal nets with a wire on M1 to M3 within 0.1 um of a
+new cell, because such a wire blocks the new cell's pins. An incremental
+global route gives the dropped nets their guides. A separate session
+(``eco/eco_route.tcl``) reads the patched layout from DEF, turns every other
+routed net into a special net with the same shapes, so that the router can
+neither move nor reroute it, and routes the released nets alone. Their new
+wiring then replaces their entries in the patched DEF, from which the next
+session builds the routed database. A pin that the router finds without an
+access point (DRT-1231) releases its own net and the wires within 0.3 um of
+its cell. A violation that the router cannot clear releases the held nets
+that it names and the signal wires within 0.1 um of it. The route then runs
+again, at most three times, the first two with at most 16 passes and the last
+with the flow's 64. ``make eco-arrivals`` compares the clock arrival at every
+register with the base's, each on its own extraction.
 
 A session of its own extracts the routed layout, and another times it on
 that extraction alone (``eco/eco_mend.tcl``). There, copied gates on paths

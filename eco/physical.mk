@@ -12,7 +12,7 @@ ECO_THREADS ?= 8
 ECO_TRIAL ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
+ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_wires.tcl eco/eco_route.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
   $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
 
 ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
@@ -40,13 +40,16 @@ eco-gds: $(ECO_PNR_DIR)/6_final.gds
 eco-layout: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
 
 # Edit, place, repair and route the changes
-# The router's passes and its final count come from its own lines in the log.
+# The router's passes and its final count come from its own lines in the route sessions' logs.
+# Every pass starts with a line "Start <n>th ... iteration", whatever tiles it routes.
 $(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
 	$(call eco_pnr_stage,eco,6_eco)
-	@awk '/Start [0-9]+(st|nd|rd|th) (optimization|stubborn tiles) iteration/ { passes++ } \
+	@awk 'FNR == 1 { attempts++ } \
+	  /Start [0-9]+(st|nd|rd|th) [a-z ]+ iteration/ { passes++ } \
 	  /Number of violations = / { count = $$NF; sub(/\.$$/, "", count) } \
-	  END { printf "eco-pnr: %d detailed routing passes, %s violations after the last\n", passes, count }' \
-	  $(ECO_PNR_DIR)/logs/6_eco.log
+	  END { if (!passes) { print "eco-pnr: no detailed routing pass in the route logs"; exit 1 } \
+	    printf "eco-pnr: %d detailed routing passes in %d attempts, %s violations after the last\n", passes, attempts, count }' \
+	  $(ECO_PNR_DIR)/logs/6_eco_route_[0-9].log
 
 # Edit and place only, and time the ECO's paths on the placement estimate
 ECO_TRIAL_DIR := $(ECO_PNR_DIR)/trial
@@ -96,3 +99,23 @@ eco-pnr-fault: $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_PNR_SCRIP
 	  if [ $$status -eq 0 ] || ! grep -q 'over the limit of 1$$' $(ECO_FAULT_DIR)/limit/6_eco.log; then \
 	    echo "fault: the stage did not stop on the change limit"; exit 1; fi
 	@echo "fault: the stage stopped on both broken inputs"
+
+# Compare the clock arrival at every register with the base's, each on its own extraction
+# Leaves that gained no flop keep their wires, so their registers may move only by coupling.
+ECO_ARRIVALS_DIR := $(ECO_PNR_DIR)/arrivals
+
+.PHONY: eco-arrivals
+eco-arrivals: $(ECO_PNR_DIR)/6_final.odb $(ECO_BASE_ODB) $(ECO_BASE_SPEF) eco/eco_arrivals.tcl eco/eco_arrivals_compare.tcl
+	@mkdir -p $(ECO_ARRIVALS_DIR)
+	@echo "eco-arrivals: base"
+	@ARRIVALS_ODB=$(ECO_BASE_ODB) ARRIVALS_SPEF=$(ECO_BASE_SPEF) ARRIVALS_OUT=$(ECO_ARRIVALS_DIR)/base.txt ECO_SDC=$(ECO_SDC) \
+	  $(OPENROAD) -exit -no_splash -threads 4 eco/eco_arrivals.tcl > $(ECO_ARRIVALS_DIR)/base.log 2>&1 || \
+	  { tail -n 20 $(ECO_ARRIVALS_DIR)/base.log; exit 1; }
+	@echo "eco-arrivals: ECO layout"
+	@ARRIVALS_ODB=$(ECO_PNR_DIR)/6_final.odb ARRIVALS_SPEF=$(ECO_PNR_DIR)/6_final.spef ARRIVALS_OUT=$(ECO_ARRIVALS_DIR)/eco.txt ECO_SDC=$(ECO_SDC) \
+	  $(OPENROAD) -exit -no_splash -threads 4 eco/eco_arrivals.tcl > $(ECO_ARRIVALS_DIR)/eco.log 2>&1 || \
+	  { tail -n 20 $(ECO_ARRIVALS_DIR)/eco.log; exit 1; }
+	@ARRIVALS_BASE=$(ECO_ARRIVALS_DIR)/base.txt ARRIVALS_ECO=$(ECO_ARRIVALS_DIR)/eco.txt \
+	  $(OPENROAD) -no_init -exit -no_splash eco/eco_arrivals_compare.tcl 2>&1 | tee $(ECO_ARRIVALS_DIR)/compare.txt
+	@grep -q '^arrivals: unchanged leaves, largest move at fast' $(ECO_ARRIVALS_DIR)/compare.txt || \
+	  { echo "eco-arrivals: no comparison made"; exit 1; }

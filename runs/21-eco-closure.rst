@@ -17,7 +17,10 @@ Edit and route
     eco: round 1 left 0 routing violations
 
 The buffers sit beside lane 2's ``valid_stage[7]`` and ``valid_stage[6]`` and beside a
-register of lane 0. The full route ran five passes and ended with 0 violations.
+register of lane 0. The full route ended with 0 violations. The stage's pass line gave five
+passes, but it counted only the router's "optimization" and "stubborn tiles" passes and
+left out its "guides tiles" passes. The router's own log of this run is no longer kept, so
+the true count is not known. It is at least five.
 
 Timing and mend
 ---------------

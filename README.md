@@ -97,6 +97,15 @@ The base's figures are sign-off's on run 24 (flow of commit 258b4f4), and the EC
 revision's on run 25 (ECO stage of commit f647e80 on run 24's layout), with the own checks on
 the same layouts.
 
+The ECO is larger than the requirements' estimate of one history flop per lane and about
+40 to 90 gates in all. It adds two flops per lane and 289 gates, 295 instances in all. The
+estimate assumes that the set-choice loop still compares each set's cost margin with the
+penalty. The base's restructuring moved every compare a stage ahead of the loop, so the
+doubled penalty needs a compare of its own ahead of the loop, on the one set that can need
+it, and a second flop (`stay2_s7`) to hold the result. That set's cost and mask bit are
+selected from the lane's six sets, and the select and compare take 74 of the 81 kit cells a
+lane (section "Size" of the specification).
+
 The estimate of about 48,000 placed cells is the requirements'. The specification corrects
 it to about 58,000 from the measured figures, because six sets, the fewest allowed, already
 synthesize to 51,247 cells (section Cells of the specification).
@@ -168,6 +177,7 @@ threads. Each step can also be run alone:
 | `make eco-synth` | synthesizes the patched RTL (`build/eco/flow/results/crm/1_synth.v`) |
 | `make eco-trial` | runs the ECO's edit and placement only and times its paths on the placement estimate |
 | `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`) |
+| `make eco-arrivals` | compares the clock arrival at every register of the ECO layout with the base's |
 | `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` |
 | `make signoff` | both revisions on a fresh build, and the full sign-off |
 
