@@ -1052,9 +1052,10 @@ if {$spliced != [dict size $routed_entries] || $spliced != [dict size $routed_ne
 puts "eco: wires of $spliced nets spliced into the patched layout"
 
 # Read the spliced layout into a database and check its antennas in a session of its own
-# The layers' resistance and capacitance come from the base's database. The LEFs leave them at
-# zero, and extraction then took every via as 0 ohm and gave half the base's resistance in a
-# trial on run 24's DEF.
+# The layers' resistance and capacitance and the supply connection rules come from the base's
+# database, because DEF carries neither. The LEFs leave the layers at zero, and extraction then
+# took every via as 0 ohm and gave half the base's resistance in a trial on run 24's DEF.
+# Without the rules, the fill that the final stage adds stayed off the supplies.
 # Extraction drops the router's patches from the wires in memory, so a further session
 # extracts the written database. The copy has a name of its own, so it stays for inspection
 # when a later step stops the stage and make deletes 6_eco.odb.
@@ -1070,6 +1071,12 @@ foreach layer [[$db getTech] getLayers] {
   puts $file "\$layer setResistance [$layer getResistance]"
   puts $file "\$layer setCapacitance [$layer getCapacitance]"
   puts $file "\$layer setEdgeCapacitance [$layer getEdgeCapacitance]"
+}
+foreach rule [$block getGlobalConnects] {
+  set net [$rule getNet]
+  set kind [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
+  puts $file [list add_global_connection -net [$net getName] -inst_pattern [$rule getInstPattern] \
+    -pin_pattern [$rule getPinPattern] $kind]
 }
 puts $file "check_antennas"
 puts $file "write_db $eco_dir/6_eco_routed.odb"
