@@ -797,304 +797,391 @@ proc write_route_inputs {route_dir} {
   }
 }
 
-# Release the nets whose pins changed, and the signal wires over the new cells' pins
-set routed_nets {}
-foreach name [release_nets $block $base_cells $base_pins] {
-  dict set routed_nets $name 1
-}
-set changed_count [dict size $routed_nets]
-set access_halo [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
-set crossing [crossing_nets $block [cell_areas $new_cells $access_halo] $routed_nets]
-foreach net $crossing {
-  odb::dbWire_destroy [$net getWire]
-  dict set routed_nets [$net getName] 1
-}
-set clock_released {}
-foreach name [dict keys $routed_nets] {
-  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-    lappend clock_released $name
-  }
-}
-puts "eco: $changed_count nets changed and [llength $crossing] nets cross the new cells, to route again"
-puts "eco: [llength $clock_released] clock nets to route again: [join [lsort $clock_released] {, }]"
-global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_congestion.rpt
-
-# Release the nets that lost their wires without a change of pins
-# The incremental global route drops the wire of every net that an edit touched, also where a
-# new input moved on to a nearer copy of its signal and the net ends with the pins it had.
-proc take_dropped_nets {} {
-  global block routed_nets
-  set dropped 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 &&
-        ![dict exists $routed_nets [$net getName]]} {
-      dict set routed_nets [$net getName] 1
-      incr dropped
-    }
-  }
-  return $dropped
-}
-puts "eco: [take_dropped_nets] nets lost their wires in the global route with their pins unchanged"
-
-# Read the router's violations as {sources x1 y1 x2 y2} in DBU
-proc route_markers {path} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set markers {}
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [list $sources {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
-    }
-  }
-  close $file
-  return $markers
-}
-
-# Release a held net by name
-proc release_net {net} {
-  global routed_nets
-  if {[dict exists $routed_nets [$net getName]]} {
-    return 0
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set routed_nets [$net getName] 1
-  return 1
-}
-
-# Route the released nets in a session of their own, with every other wire held
-# A pin that the router leaves without an access point (DRT-1231) releases its own net and
-# the wires within 0.3 um of its cell. A violation that stays releases the held nets that the
-# router names in it and the wires within 0.1 um of it. The route then runs again, at most
-# three times. In run 26's first attempt the count stopped falling after the sixth pass, so
-# the first two attempts stop after 16 passes, and the last one runs the flow's full count.
-set route_dir $eco_dir/route
+# Route, either the released nets alone with every other wire held, or every net again
+# The held route is not the default. In run 26 the router did not check the released wires
+# against the held ones, which it takes as special nets, and sign-off found a short to a clock
+# wire over a new cell's M2 pin and 783 rule markers between released and held nets.
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 foreach old_log [glob -nocomplain $eco_dir/logs/6_eco_route_*.log] {
   file delete $old_log
 }
-set early_passes 16
-set passes $early_passes
-for {set attempt 1} {1} {incr attempt} {
-  write_route_inputs $route_dir
-  if {$attempt == 3} {
-    set passes $detailed_route_iterations
+if {$keep_wires} {
+  # Release the nets whose pins changed, and the signal wires over the new cells' pins
+  set routed_nets {}
+  foreach name [release_nets $block $base_cells $base_pins] {
+    dict set routed_nets $name 1
   }
-  set start [clock seconds]
-  set failed [catch {exec env ECO_ROUTE_DIR=$route_dir ECO_ROUTE_PASSES=$passes openroad -exit -no_splash \
-    -threads [ord::thread_count] $script_dir/eco_route.tcl > $eco_dir/logs/6_eco_route.log 2>@1}]
-  puts "eco: attempt $attempt routed [dict size $routed_nets] nets in at most $passes passes,\
-    [expr {[clock seconds] - $start}] s"
-  file copy -force $eco_dir/logs/6_eco_route.log $eco_dir/logs/6_eco_route_$attempt.log
-  set log [open $eco_dir/logs/6_eco_route.log]
-  set output [read $log]
-  close $log
-  foreach line [split $output "\n"] {
-    if {[string match "eco_route: *" $line]} {
-      puts $line
+  set changed_count [dict size $routed_nets]
+  set access_halo [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+  set crossing [crossing_nets $block [cell_areas $new_cells $access_halo] $routed_nets]
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+    dict set routed_nets [$net getName] 1
+  }
+  set clock_released {}
+  foreach name [dict keys $routed_nets] {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+      lappend clock_released $name
     }
   }
-  set violations ""
-  regexp -line {^eco_route: (\d+) routing violations$} $output -> violations
-  if {!$failed && $violations eq ""} {
-    puts "eco: ERROR the route session gave no violation count"
-    exit 1
-  }
-  if {!$failed && $violations == 0} {
-    break
-  }
-  if {$attempt == 3} {
-    puts "eco: ERROR the route still fails after three attempts, see $eco_dir/logs/6_eco_route.log"
-    exit 1
-  }
+  puts "eco: $changed_count nets changed and [llength $crossing] nets cross the new cells, to route again"
+  puts "eco: [llength $clock_released] clock nets to route again: [join [lsort $clock_released] {, }]"
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_congestion.rpt
 
-  global_route -start_incremental
-  set released 0
-  if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
-    if {![llength $pins]} {
-      puts "eco: ERROR the route session failed on attempt $attempt, see $eco_dir/logs/6_eco_route.log"
-      exit 1
-    }
-    set cells {}
-    foreach {match inst_name pin_name} $pins {
-      set iterm [[$block findInst $inst_name] findITerm $pin_name]
-      lappend cells [$iterm getInst]
-      puts "eco: no access point for $inst_name/$pin_name"
-      incr released [release_net [$iterm getNet]]
-    }
-    set areas [cell_areas $cells [expr {3 * $access_halo}]]
-  } else {
-    set areas {}
-    set markers [route_markers $route_dir/drc.rpt]
-    if {[llength $markers] != $violations} {
-      puts "eco: ERROR [llength $markers] of $violations violations read from $route_dir/drc.rpt"
-      exit 1
-    }
-    foreach marker $markers {
-      lassign $marker sources x1 y1 x2 y2
-      puts "eco: violation at ([format %.3f [expr {$x1 / 1000.0}]], [format %.3f [expr {$y1 / 1000.0}]]) between $sources"
-      foreach source [regexp -all -inline {\S+} $sources] {
-        regexp {^net:(.*)$} $source -> source
-        set net [$block findNet $source]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          if {[release_net $net]} {
-            puts "eco: releasing [$net getName], which the router names"
-            incr released
-          }
-        }
+  # Release the nets that lost their wires without a change of pins
+  # The incremental global route drops the wire of every net that an edit touched, also where a
+  # new input moved on to a nearer copy of its signal and the net ends with the pins it had.
+  proc take_dropped_nets {} {
+    global block routed_nets
+    set dropped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 &&
+          ![dict exists $routed_nets [$net getName]]} {
+        dict set routed_nets [$net getName] 1
+        incr dropped
       }
-      lappend areas [list [expr {$x1 - $access_halo}] [expr {$y1 - $access_halo}] \
-        [expr {$x2 + $access_halo}] [expr {$y2 + $access_halo}]]
     }
+    return $dropped
   }
-  foreach net [crossing_nets $block $areas $routed_nets] {
-    incr released [release_net $net]
-  }
-  global_route -end_incremental
-  incr released [take_dropped_nets]
-  puts "eco: attempt $attempt released $released more nets"
-  if {!$released} {
-    set passes $detailed_route_iterations
-  }
-}
-set routed_count 0
-set held_count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[dict exists $routed_nets [$net getName]]} {
-    incr routed_count
-  } elseif {[$net getWire] ne "NULL"} {
-    incr held_count
-  }
-}
-puts "eco: $held_count nets kept their wires, $routed_count routed again"
+  puts "eco: [take_dropped_nets] nets lost their wires in the global route with their pins unchanged"
 
-# Put the new wires into the patched layout
-# Each released net's entry in the NETS section of the route session's DEF replaces the
-# entry of the same net in the patched DEF, whose held nets keep their wires as they were.
-proc def_net_entries {path names} {
-  set entries {}
-  set file [open $path]
-  set section 0
-  set entry ""
-  while {[gets $file line] >= 0} {
-    if {[string match "NETS *" $line]} {
-      set section 1
-      continue
+  # Read the router's violations as {sources x1 y1 x2 y2} in DBU
+  proc route_markers {path} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set markers {}
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        continue
+      }
+      if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+        lappend markers [list $sources {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+      }
     }
-    if {!$section} {
-      continue
+    close $file
+    return $markers
+  }
+
+  # Release a held net by name
+  proc release_net {net} {
+    global routed_nets
+    if {[dict exists $routed_nets [$net getName]]} {
+      return 0
     }
-    if {$line eq "END NETS"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed_nets [$net getName] 1
+    return 1
+  }
+
+  # Route the released nets in a session of their own, with every other wire held
+  # A pin that the router leaves without an access point (DRT-1231) releases its own net and
+  # the wires within 0.3 um of its cell. A violation that stays releases the held nets that the
+  # router names in it and the wires within 0.1 um of it. The route then runs again, at most
+  # three times. In run 26's first attempt the count stopped falling after the sixth pass, so
+  # the first two attempts stop after 16 passes, and the last one runs the flow's full count.
+  set route_dir $eco_dir/route
+  set early_passes 16
+  set passes $early_passes
+  for {set attempt 1} {1} {incr attempt} {
+    write_route_inputs $route_dir
+    if {$attempt == 3} {
+      set passes $detailed_route_iterations
+    }
+    set start [clock seconds]
+    set failed [catch {exec env ECO_ROUTE_DIR=$route_dir ECO_ROUTE_PASSES=$passes openroad -exit -no_splash \
+      -threads [ord::thread_count] $script_dir/eco_route.tcl > $eco_dir/logs/6_eco_route.log 2>@1}]
+    puts "eco: attempt $attempt routed [dict size $routed_nets] nets in at most $passes passes,\
+      [expr {[clock seconds] - $start}] s"
+    file copy -force $eco_dir/logs/6_eco_route.log $eco_dir/logs/6_eco_route_$attempt.log
+    set log [open $eco_dir/logs/6_eco_route.log]
+    set output [read $log]
+    close $log
+    foreach line [split $output "\n"] {
+      if {[string match "eco_route: *" $line]} {
+        puts $line
+      }
+    }
+    set violations ""
+    regexp -line {^eco_route: (\d+) routing violations$} $output -> violations
+    if {!$failed && $violations eq ""} {
+      puts "eco: ERROR the route session gave no violation count"
+      exit 1
+    }
+    if {!$failed && $violations == 0} {
       break
     }
-    if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-      set entry_name $name
+    if {$attempt == 3} {
+      puts "eco: ERROR the route still fails after three attempts, see $eco_dir/logs/6_eco_route.log"
+      exit 1
     }
-    append entry $line "\n"
-    if {[string match "*;" [string trimright $line]]} {
-      if {[dict exists $names $entry_name]} {
-        dict set entries $entry_name $entry
+
+    global_route -start_incremental
+    set released 0
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
+      if {![llength $pins]} {
+        puts "eco: ERROR the route session failed on attempt $attempt, see $eco_dir/logs/6_eco_route.log"
+        exit 1
       }
-      set entry ""
+      set cells {}
+      foreach {match inst_name pin_name} $pins {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lappend cells [$iterm getInst]
+        puts "eco: no access point for $inst_name/$pin_name"
+        incr released [release_net [$iterm getNet]]
+      }
+      set areas [cell_areas $cells [expr {3 * $access_halo}]]
+    } else {
+      set areas {}
+      set markers [route_markers $route_dir/drc.rpt]
+      if {[llength $markers] != $violations} {
+        puts "eco: ERROR [llength $markers] of $violations violations read from $route_dir/drc.rpt"
+        exit 1
+      }
+      foreach marker $markers {
+        lassign $marker sources x1 y1 x2 y2
+        puts "eco: violation at ([format %.3f [expr {$x1 / 1000.0}]], [format %.3f [expr {$y1 / 1000.0}]]) between $sources"
+        foreach source [regexp -all -inline {\S+} $sources] {
+          regexp {^net:(.*)$} $source -> source
+          set net [$block findNet $source]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            if {[release_net $net]} {
+              puts "eco: releasing [$net getName], which the router names"
+              incr released
+            }
+          }
+        }
+        lappend areas [list [expr {$x1 - $access_halo}] [expr {$y1 - $access_halo}] \
+          [expr {$x2 + $access_halo}] [expr {$y2 + $access_halo}]]
+      }
+    }
+    foreach net [crossing_nets $block $areas $routed_nets] {
+      incr released [release_net $net]
+    }
+    global_route -end_incremental
+    incr released [take_dropped_nets]
+    puts "eco: attempt $attempt released $released more nets"
+    if {!$released} {
+      set passes $detailed_route_iterations
     }
   }
-  close $file
-  return $entries
-}
+  set routed_count 0
+  set held_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $routed_nets [$net getName]]} {
+      incr routed_count
+    } elseif {[$net getWire] ne "NULL"} {
+      incr held_count
+    }
+  }
+  puts "eco: $held_count nets kept their wires, $routed_count routed again"
 
-set escaped_names {}
-foreach name [dict keys $routed_nets] {
-  dict set escaped_names $name 1
-}
-set routed_entries [def_net_entries $route_dir/routed.def $escaped_names]
-set input [open $route_dir/patched.def]
-set output [open $route_dir/spliced.def w]
-set section 0
-set entry ""
-set spliced 0
-while {[gets $input line] >= 0} {
-  if {[string match "NETS *" $line]} {
-    set section 1
-  } elseif {$line eq "END NETS"} {
+  # Put the new wires into the patched layout
+  # Each released net's entry in the NETS section of the route session's DEF replaces the
+  # entry of the same net in the patched DEF, whose held nets keep their wires as they were.
+  proc def_net_entries {path names} {
+    set entries {}
+    set file [open $path]
     set section 0
-  } elseif {$section} {
-    if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-      set entry_name $name
-    }
-    append entry $line "\n"
-    if {[string match "*;" [string trimright $line]]} {
-      if {[dict exists $routed_entries $entry_name]} {
-        puts -nonewline $output [dict get $routed_entries $entry_name]
-        incr spliced
-      } else {
-        puts -nonewline $output $entry
+    set entry ""
+    while {[gets $file line] >= 0} {
+      if {[string match "NETS *" $line]} {
+        set section 1
+        continue
       }
-      set entry ""
+      if {!$section} {
+        continue
+      }
+      if {$line eq "END NETS"} {
+        break
+      }
+      if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
+        set entry_name $name
+      }
+      append entry $line "\n"
+      if {[string match "*;" [string trimright $line]]} {
+        if {[dict exists $names $entry_name]} {
+          dict set entries $entry_name $entry
+        }
+        set entry ""
+      }
     }
-    continue
+    close $file
+    return $entries
   }
-  puts $output $line
-}
-close $input
-close $output
-if {$spliced != [dict size $routed_entries] || $spliced != [dict size $routed_nets]} {
-  puts "eco: ERROR $spliced nets spliced, [dict size $routed_entries] routed in the DEF, [dict size $routed_nets] released"
-  exit 1
-}
-puts "eco: wires of $spliced nets spliced into the patched layout"
 
-# Read the spliced layout into a database and check its antennas in a session of its own
-# The layers' resistance and capacitance and the supply connection rules come from the base's
-# database, because DEF carries neither. The LEFs leave the layers at zero, and extraction then
-# took every via as 0 ohm and gave half the base's resistance in a trial on run 24's DEF.
-# Without the rules, the fill that the final stage adds stayed off the supplies.
-# Extraction drops the router's patches from the wires in memory, so a further session
-# extracts the written database. The copy has a name of its own, so it stays for inspection
-# when a later step stops the stage and make deletes 6_eco.odb.
-set load_script [file join $eco_dir load_eco.tcl]
-set file [open $load_script w]
-puts $file "set flow_scripts [file normalize $flow_scripts]"
-puts $file {source $flow_scripts/settings.tcl}
-puts $file {source $flow_scripts/load.tcl}
-puts $file "read_def $route_dir/spliced.def"
-puts $file {set tech [[ord::get_db] getTech]}
-foreach layer [[$db getTech] getLayers] {
-  puts $file "set layer \[\$tech findLayer [$layer getName]\]"
-  puts $file "\$layer setResistance [$layer getResistance]"
-  puts $file "\$layer setCapacitance [$layer getCapacitance]"
-  puts $file "\$layer setEdgeCapacitance [$layer getEdgeCapacitance]"
-}
-foreach rule [$block getGlobalConnects] {
-  set net [$rule getNet]
-  set kind [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
-  puts $file [list add_global_connection -net [$net getName] -inst_pattern [$rule getInstPattern] \
-    -pin_pattern [$rule getPinPattern] $kind]
-}
-puts $file "check_antennas"
-puts $file "write_db $eco_dir/6_eco_routed.odb"
-close $file
-exec openroad -exit -no_splash -threads 4 $load_script > $eco_dir/logs/6_eco_load.log 2>@1
-foreach line [split [read [set log [open $eco_dir/logs/6_eco_load.log]]] "\n"] {
-  if {[string match "*ANT-*" $line]} {
-    puts "eco: $line"
+  set escaped_names {}
+  foreach name [dict keys $routed_nets] {
+    dict set escaped_names $name 1
   }
+  set routed_entries [def_net_entries $route_dir/routed.def $escaped_names]
+  set input [open $route_dir/patched.def]
+  set output [open $route_dir/spliced.def w]
+  set section 0
+  set entry ""
+  set spliced 0
+  while {[gets $input line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set section 1
+    } elseif {$line eq "END NETS"} {
+      set section 0
+    } elseif {$section} {
+      if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
+        set entry_name $name
+      }
+      append entry $line "\n"
+      if {[string match "*;" [string trimright $line]]} {
+        if {[dict exists $routed_entries $entry_name]} {
+          puts -nonewline $output [dict get $routed_entries $entry_name]
+          incr spliced
+        } else {
+          puts -nonewline $output $entry
+        }
+        set entry ""
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$spliced != [dict size $routed_entries] || $spliced != [dict size $routed_nets]} {
+    puts "eco: ERROR $spliced nets spliced, [dict size $routed_entries] routed in the DEF, [dict size $routed_nets] released"
+    exit 1
+  }
+  puts "eco: wires of $spliced nets spliced into the patched layout"
+
+  # Read the spliced layout into a database and check its antennas in a session of its own
+  # The layers' resistance and capacitance and the supply connection rules come from the base's
+  # database, because DEF carries neither. The LEFs leave the layers at zero, and extraction then
+  # took every via as 0 ohm and gave half the base's resistance in a trial on run 24's DEF.
+  # Without the rules, the fill that the final stage adds stayed off the supplies.
+  # Extraction drops the router's patches from the wires in memory, so a further session
+  # extracts the written database. The copy has a name of its own, so it stays for inspection
+  # when a later step stops the stage and make deletes 6_eco.odb.
+  set load_script [file join $eco_dir load_eco.tcl]
+  set file [open $load_script w]
+  puts $file "set flow_scripts [file normalize $flow_scripts]"
+  puts $file {source $flow_scripts/settings.tcl}
+  puts $file {source $flow_scripts/load.tcl}
+  puts $file "read_def $route_dir/spliced.def"
+  puts $file {set tech [[ord::get_db] getTech]}
+  foreach layer [[$db getTech] getLayers] {
+    puts $file "set layer \[\$tech findLayer [$layer getName]\]"
+    puts $file "\$layer setResistance [$layer getResistance]"
+    puts $file "\$layer setCapacitance [$layer getCapacitance]"
+    puts $file "\$layer setEdgeCapacitance [$layer getEdgeCapacitance]"
+  }
+  foreach rule [$block getGlobalConnects] {
+    set net [$rule getNet]
+    set kind [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
+    puts $file [list add_global_connection -net [$net getName] -inst_pattern [$rule getInstPattern] \
+      -pin_pattern [$rule getPinPattern] $kind]
+  }
+  puts $file "check_antennas"
+  puts $file "write_db $eco_dir/6_eco_routed.odb"
+  close $file
+  exec openroad -exit -no_splash -threads 4 $load_script > $eco_dir/logs/6_eco_load.log 2>@1
+  foreach line [split [read [set log [open $eco_dir/logs/6_eco_load.log]]] "\n"] {
+    if {[string match "*ANT-*" $line]} {
+      puts "eco: $line"
+    }
+  }
+  close $log
+  set extract_script [file join $eco_dir extract_eco.tcl]
+  set file [open $extract_script w]
+  puts $file "read_db $eco_dir/6_eco_routed.odb"
+  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $file "write_spef $eco_dir/6_eco.spef"
+  close $file
+  exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
+} else {
+  # Route every signal net again from its guides
+  # Routing only the released nets, with the guides of all other nets cleared, left shorts
+  # against the unchanged wires that run over new pins (212 violations after 64 passes in the
+  # base's own repair, run 14). The router therefore routes the whole layout again, the
+  # unchanged nets from the guides of the base's global route.
+  proc remove_all_wires {block} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  proc route_released {block round} {
+    global eco_dir detailed_route_iterations routed_nets
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+      remove_all_wires $block
+      set start [clock seconds]
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $eco_dir/reports/6_eco_drc_$round.rpt \
+          -droute_end_iter $detailed_route_iterations -verbose 1
+      } message]
+      set output [utl::teeStringEnd]
+      set log [open $eco_dir/logs/6_eco_route_$attempt.log w]
+      puts -nonewline $log $output
+      close $log
+      puts "eco: round $round, attempt $attempt routed in [expr {[clock seconds] - $start}] s"
+      if {!$failed} {
+        set report [open $eco_dir/reports/6_eco_drc_$round.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+        puts "eco: round $round left $markers routing violations"
+        return
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
+      if {![string match *DRT-1231* $message] || ![llength $pins]} {
+        puts "eco: ERROR detailed routing failed: $message"
+        exit 1
+      }
+      global_route -start_incremental
+      foreach {match inst_name pin_name} $pins {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        puts "eco: no access point for $inst_name/$pin_name, routing [$net getName] again"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        dict set routed_nets [$net getName] 1
+      }
+      global_route -end_incremental
+    }
+    puts "eco: ERROR detailed routing still stops after three attempts"
+    exit 1
+  }
+
+  set routed_nets {}
+  foreach name [release_nets $block $base_cells $base_pins] {
+    dict set routed_nets $name 1
+  }
+  puts "eco: [dict size $routed_nets] nets changed, every signal net to route again"
+  global_route -end_incremental -congestion_report_file $eco_dir/reports/6_eco_congestion.rpt
+  route_released $block 1
+  check_antennas
+
+  # Extract the routed layout in a session of its own
+  # Extraction drops the router's patches from the wires in memory, so this session writes its
+  # database first and lets another session extract it. The copy has a name of its own, so it
+  # stays for inspection when a later step stops the stage and make deletes 6_eco.odb.
+  write_db $eco_dir/6_eco_routed.odb
+  set extract_script [file join $eco_dir extract_eco.tcl]
+  set file [open $extract_script w]
+  puts $file "read_db $eco_dir/6_eco_routed.odb"
+  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $file "write_spef $eco_dir/6_eco.spef"
+  close $file
+  exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 }
-close $log
-set extract_script [file join $eco_dir extract_eco.tcl]
-set file [open $extract_script w]
-puts $file "read_db $eco_dir/6_eco_routed.odb"
-puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-puts $file "write_spef $eco_dir/6_eco.spef"
-close $file
-exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 
 # Time and mend the routed layout in a session of its own
 # This session holds the placement estimate, and swaps here left some nets on estimated

@@ -10,13 +10,15 @@ ECO_SDC ?= constraints/crm_func.sdc
 ECO_CHANGE_LIMIT ?= 300
 ECO_THREADS ?= 8
 ECO_TRIAL ?= 0
+# Route the released nets alone with every other wire held (1), or every net again (0)
+ECO_KEEP_WIRES ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_wires.tcl eco/eco_route.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
   $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
 
 ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
-  ECO_NETLIST=$(ECO_NETLIST) ECO_SDC=$(ECO_SDC) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_TRIAL=$(ECO_TRIAL)
+  ECO_NETLIST=$(ECO_NETLIST) ECO_SDC=$(ECO_SDC) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_TRIAL=$(ECO_TRIAL) ECO_KEEP_WIRES=$(ECO_KEEP_WIRES)
 ECO_PNR_RUN = $(ECO_PNR_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS)
 
 # Run one ECO stage, keep its log and show its own progress lines
