@@ -1037,7 +1037,7 @@ Limit                                                       300
 ================================================ ========== ============
 
 The kit-cell form fits the limit with 2 instances to spare. On run 24's layout the edit
-added 295 (96 or 97 cells a lane and no far-input buffer) and left 5 (run 25). A flavor swap
+added 295 (96 or 97 cells a lane and no far-input buffer) and left 5 (runs 25 and 26). A flavor swap
 of a new flop, which the mend can make for hold, counts as nothing either. Legalization
 moves only new cells, so it adds nothing to the count, and a change of a new
 cell's Vt or size costs nothing either. A register that drives a new input
@@ -1104,23 +1104,27 @@ register that drives a new input more than 50 um away gets a ``BUFx4`` beside
 it. Legalization runs with every unchanged cell locked. Copied gates on paths
 with less than 200 ps of setup slack on the placement estimate go to SLVT.
 
-Only the nets that the change needs are routed again, and every other wire of
-the base stays as it was, the clock tree's included. The stage drops the
-wires of the nets whose pins changed, which includes the clock leaves that
-gain a flop, and of the signal nets with a wire on M1 to M3 within 0.1 um of a
-new cell, because such a wire blocks the new cell's pins. An incremental
-global route gives the dropped nets their guides. A separate session
-(``eco/eco_route.tcl``) reads the patched layout from DEF, turns every other
-routed net into a special net with the same shapes, so that the router can
-neither move nor reroute it, and routes the released nets alone. Their new
-wiring then replaces their entries in the patched DEF, from which the next
-session builds the routed database. A pin that the router finds without an
-access point (DRT-1231) releases its own net and the wires within 0.3 um of
-its cell. A violation that the router cannot clear releases the held nets
-that it names and the signal wires within 0.1 um of it. The route then runs
-again, at most three times, the first two with at most 16 passes and the last
-with the flow's 64. ``make eco-arrivals`` compares the clock arrival at every
-register with the base's, each on its own extraction.
+The whole layout is then routed again from its guides, the unchanged nets
+from the guides of the base's global route. A late change should keep the
+base's wires where it does not need new ones, and the stage has a route that
+does so (``ECO_KEEP_WIRES=1``), but it is not yet the default because its
+layout failed sign-off (run 26). That route drops the wires of the nets whose
+pins changed, which includes the clock leaves that gain a flop, and of the
+signal nets with a wire on M1 to M3 within 0.1 um of a new cell. A separate
+session (``eco/eco_route.tcl``) reads the patched layout from DEF, turns every
+other routed net into a special net with the same shapes and routes the
+released nets alone, at most three times, releasing the held nets that the
+router names in what it leaves. The new wiring replaces the released nets'
+entries in the patched DEF, and the routed database is read from it with the
+base's layer resistance and capacitance and supply connection rules, which
+DEF does not carry. On run 24's layout it kept 57,909 nets and routed 2,015
+again with 0 router violations, but the router does not check new wires and
+pins against special nets as it does against routed ones. Sign-off found a
+short between a held clock leaf and the M2 pin of a new full adder placed
+under it, 333 corner spacing markers between released and held nets, and two
+released nets on M8, above the signal layers.
+``make eco-arrivals`` compares the clock arrival at every register with the
+base's, each on its own extraction.
 
 A session of its own extracts the routed layout, and another times it on
 that extraction alone (``eco/eco_mend.tcl``). There, copied gates on paths

@@ -799,8 +799,8 @@ proc write_route_inputs {route_dir} {
 
 # Route, either the released nets alone with every other wire held, or every net again
 # The held route is not the default. In run 26 the router did not check the released wires
-# against the held ones, which it takes as special nets, and sign-off found a short to a clock
-# wire over a new cell's M2 pin and 783 rule markers between released and held nets.
+# and new pins against the held wires, which it takes as special nets. Sign-off found a short
+# between a clock wire and a new cell's M2 pin under it, and 333 corner spacing markers.
 set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 foreach old_log [glob -nocomplain $eco_dir/logs/6_eco_route_*.log] {
   file delete $old_log

@@ -73,10 +73,12 @@ puts "eco_route: [dict size $released] nets to route, $held nets held with $held
 
 # Route the released nets on their guides from the incremental global route
 # The ECO stage sets the number of passes, fewer than the flow's while it can still release
-# held nets around what the router leaves.
+# held nets around what the router leaves. The layers are bounded, because with the held wires
+# in the way the router took two nets up to M8 in run 26.
 read_guides $route_dir/released.guide
 set start [clock seconds]
-detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
+detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1 \
+  -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer
 puts "eco_route: routed in [expr {[clock seconds] - $start}] s"
 set report [open $route_dir/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]

@@ -36,6 +36,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 23  short leg blocked, global route     d453182 -61.3 grt  -211.1    +7.1   0        n/a   7,355.1 plc.  Run 23: the short leg closed to global placement
 24  routed, repaired, GDS; sign-off     258b4f4 +4.6       0.0       +10.9  0        0     7,783.8       Run 24: closure with every lane in its region
 25  ECO on run 24; sign-off             f647e80 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 25: the ECO on run 24's layout
+26  ECO on run 24, wires kept; failed   b51ae2f +6.7       0.0       +5.0   n/a      0     7,822.1       Run 26: the ECO with the base's wires kept, failed
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -49,3 +50,5 @@ Run 22 is eight placement probes with the flow's placement script changed. Its r
 probe with a target density of 0.75, with WNS and area from that placement (marked plc.).
 Run 23 stopped after global routing, with a copy of the placement script. Its row gives run
 23b, with WNS, TNS and hold from global routing (marked grt) and area from placement.
+Run 26's DRC column is the router's count. Sign-off's DRC, LVS and routing checks failed on
+that layout (see its record).

@@ -42,15 +42,32 @@ set decides the doubled penalty (see the specification, section "ECO revision").
 the same ECO on run 19's layout, also passed sign-off and is the ECO revision of release
 1.0.
 
+The ECO stage still routes every net of the layout again, the clock tree's wires included,
+so the ECO revision's wires are new even where the change does not touch them (port register
+skew moved from 38.6 to 37.4 ps at SS between runs 24 and 25). Run 26 tried a route that keeps
+every wire of the base except those of the nets that the change needs (`ECO_KEEP_WIRES=1`).
+It kept 57,909 nets, routed 2,015 again and ended with 0 router violations, and the ring
+clock's arrival stayed at 141.6 ps. It failed sign-off, however, on a short between a kept
+clock leaf and the M2 pin of a new full adder placed under it, on corner spacing between new
+and kept wires (333 markers in the routing check, 269 in the DRC deck's windows), and on two
+new nets on M8, because the router took the kept nets as special nets and did not check
+against them. This stays open, and the default stays the full
+route (runs/26-eco-kept-wires.rst).
+
 ## Release 1.0
 
 Release 1.0 was made on commit f13ab57, on the layouts of runs 19 and 21. No release has
-been made on runs 24 and 25 yet. `signoff run signoff/crm.toml --release` gave
+been made on runs 24 and 25 yet, because they have not been built by one `make signoff` from
+a clean checkout, which a release needs. `signoff run signoff/crm.toml --release` gave
 SIGNOFF PASS for the base (29 checks passed) on run 19's layout, and `signoff run
 signoff/crm_eco.toml --release` gave SIGNOFF PASS for the ECO revision (30 checks passed)
 on run 21's layout, with nothing open. The release holds both revisions' GDS and hand-off
 views: `make views` writes the base's to `build/views/`, and `make signoff-eco` the ECO
 revision's to `build/eco/views/`, with the formatter pin order of `doc/pin_order.rst`.
+
+To build release 1.0 again, check out commit f13ab57 into a folder of its own beside the
+locked limits, with an empty `build/`, and run `make signoff` there. That commit's stages
+built runs 19 and 21. This rebuild has not been run since the release was made.
 
 ## RTL freeze
 
