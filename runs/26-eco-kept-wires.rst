@@ -144,7 +144,11 @@ Sign-off
     SIGNOFF FAIL crm_eco (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: antenna, rebuilt, levels, faults, record
 
 Every other check passed, the frozen comparison with run 24 included, with setup +6.7 ps at
-SS and hold +5.0 ps at FF. The run was made with ``--record``, which rewrote the ECO
+SS and hold +5.0 ps at FF. The worst setup paths at SS are the base's own two, from the core
+reset synchronizer into lane 2's pattern register (+4.6 ps in run 24, +6.7 ps here) and lane
+2's table-port read (+5.2 and +7.5 ps); their capture clocks arrive later by the coupling
+above. The worst hold paths at FF are the ECO's scan hops from ``h`` to ``stay2_s7`` (lane 0
++5.0 ps, lane 2 +9.2 ps). ``runs/26-worst-paths.txt`` holds these paths in the tool's lines. The run was made with ``--record``, which rewrote the ECO
 revision's rows of ``runs/signoff.csv``. Those rows were put back to run 25's, because run 25
 stays the ECO revision of record.
 
