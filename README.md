@@ -193,7 +193,7 @@ threads. Each step can also be run alone:
 | `make eco-size` | maps the ECO logic and counts its cells per lane |
 | `make eco-synth` | synthesizes the patched RTL (`build/eco/flow/results/crm/1_synth.v`) |
 | `make eco-trial` | runs the ECO's edit and placement only and times its paths on the placement estimate |
-| `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`) |
+| `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`); `ECO_KEEP_WIRES=1` keeps the base's wires, which failed sign-off in run 26 |
 | `make eco-arrivals` | compares the clock arrival at every register of the ECO layout with the base's |
 | `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` |
 | `make signoff` | both revisions on a fresh build, and the full sign-off |
