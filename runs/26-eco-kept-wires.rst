@@ -5,18 +5,18 @@ Run 26 is the ECO stage of commit b51ae2f on run 24's signed-off layout, with ei
 and the held-wire route that is now selected by ``ECO_KEEP_WIRES=1``. It failed sign-off, and
 the stage's default is again the full route of run 25. The picture of its routed layout,
 drawn by ``flow/scripts/picture.tcl``, is ``runs/img/run26_eco_layout.png``.
+
 Until run 25 the stage removed every wire and routed the whole layout again, the frozen
 clock tree included. The frozen check compares the tree's cells and connections, so it
 passed, but every wire of the base was new, and the port register skew and the ring clock's
-arrival moved on registers and a tree that the change does not touch. The stage now routes
-only the nets that the change needs and keeps every other wire as it was.
+arrival moved on registers and a tree that the change does not touch. The held-wire route
+routes only the nets that the change needs and keeps every other wire as it was.
 
 Release and route
 -----------------
 
 Run 14 found the reason for the full route: routed alone, the changed nets were left with
-shorts against unchanged wires that run over the new cells' pins, and the router can move
-neither a wire of the base nor a clock trunk once it is routing. The stage therefore
+shorts against unchanged wires that run over the new cells' pins. The stage therefore
 releases three kinds of nets. These are the nets whose pins changed (the six clock leaves
 that gain a flop among them), the signal nets with a wire on M1 to M3 within 0.1 um of a new
 cell, and the nets whose wires the incremental global route dropped although their pins end
