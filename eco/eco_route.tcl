@@ -77,8 +77,8 @@ puts "eco_route: [dict size $released] nets to route, $held nets held with $held
 # in the way the router took two nets up to M8 in run 26.
 read_guides $route_dir/released.guide
 set start [clock seconds]
-detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1 \
-  -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 puts "eco_route: routed in [expr {[clock seconds] - $start}] s"
 set report [open $route_dir/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
