@@ -186,6 +186,9 @@ same spliced DEF, first with the layer values and then with the supply rules cop
 b51ae2f and b252266), and the GDS and views were made again from that. A second run of the
 stage on a clean build of run 24's base, started from commit b51ae2f, began its first
 attempt with 3,059 violations after the first pass where run 26 had 2,917, so this route was
-not shown to repeat. It was stopped once the route was given up. On this layout the scan
+not shown to repeat. It was stopped once the route was given up. The restored default,
+the full route of commit 7373b8f, was then started on the same clean base, but the kernel's
+out-of-memory killer stopped it during its route while a probe ran beside it, so the
+default stage was not run again after the change. On this layout the scan
 shift of the 8 chains, the four-state run and the bench figures on the patched RTL, the SLVT
 share (7.4%), utilization (52.1% over the L) and the pin order passed.
