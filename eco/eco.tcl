@@ -1094,13 +1094,6 @@ if {$keep_wires} {
     }
   }
   close $log
-  set extract_script [file join $eco_dir extract_eco.tcl]
-  set file [open $extract_script w]
-  puts $file "read_db $eco_dir/6_eco_routed.odb"
-  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-  puts $file "write_spef $eco_dir/6_eco.spef"
-  close $file
-  exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 } else {
   # Route every signal net again from its guides
   # Routing only the released nets, with the guides of all other nets cleared, left shorts
@@ -1169,19 +1162,21 @@ if {$keep_wires} {
   route_released $block 1
   check_antennas
 
-  # Extract the routed layout in a session of its own
+  # Write the routed database for a session of its own to extract
   # Extraction drops the router's patches from the wires in memory, so this session writes its
   # database first and lets another session extract it. The copy has a name of its own, so it
   # stays for inspection when a later step stops the stage and make deletes 6_eco.odb.
   write_db $eco_dir/6_eco_routed.odb
-  set extract_script [file join $eco_dir extract_eco.tcl]
-  set file [open $extract_script w]
-  puts $file "read_db $eco_dir/6_eco_routed.odb"
-  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-  puts $file "write_spef $eco_dir/6_eco.spef"
-  close $file
-  exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 }
+
+# Extract the routed layout in a session of its own
+set extract_script [file join $eco_dir extract_eco.tcl]
+set file [open $extract_script w]
+puts $file "read_db $eco_dir/6_eco_routed.odb"
+puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $file "write_spef $eco_dir/6_eco.spef"
+close $file
+exec openroad -exit -no_splash -threads 4 $extract_script > $eco_dir/logs/6_eco_extract.log 2>@1
 
 # Time and mend the routed layout in a session of its own
 # This session holds the placement estimate, and swaps here left some nets on estimated
