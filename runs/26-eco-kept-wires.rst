@@ -172,10 +172,13 @@ Next attempts
 -------------
 
 This was the first of the three attempts that the held-wire route may take before it is
-given up. The next one should keep the held nets as routed nets, with their guides cleared,
-in the stage's own session, so that the router checks every rule against them (run 14 saw it
-leave such wires in place). New cells whose pins lie under a held clock wire should move, or
-those clock leaves be released by name. Until then ``make eco-layout`` routes every net
+given up. The other way to hold wires keeps the held nets as routed nets with their guides
+cleared, so that the router checks every rule against them. A probe on run 24's database
+released 27 nets of lane 0's set-choice logic that way. The router then worked over the
+whole die, 13 minutes for its first pass, and its count stopped at 57 (106, 58, 65, 57 and
+57 after five passes), where the probe was stopped. Its report was not read, so it is not
+known which nets those violations are on. New cells whose pins lie under a held clock wire
+should also move, or those clock leaves be released by name. Until then ``make eco-layout`` routes every net
 again, and the ECO revision of record stays run 25.
 
 Not checked
