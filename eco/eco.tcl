@@ -759,13 +759,11 @@ proc crossing_nets {block area_list skip} {
   return $found
 }
 
-# Write the patched layout, the released nets and their guides for the route session
-proc write_route_inputs {route_dir} {
-  global routed_nets block
-  file mkdir $route_dir
-  write_def $route_dir/patched.def
+# Write the nets to route and their guides for the route session
+proc write_route_inputs {route_dir names} {
+  global block
   set file [open $route_dir/released.txt w]
-  foreach name [dict keys $routed_nets] {
+  foreach name [dict keys $names] {
     puts $file $name
   }
   close $file
@@ -776,7 +774,7 @@ proc write_route_inputs {route_dir} {
   set guided {}
   while {[gets $input line] >= 0} {
     if {$line ne "(" && $line ne ")" && [llength $line] == 1} {
-      set keep [dict exists $routed_nets $line]
+      set keep [dict exists $names $line]
       if {$keep} {
         dict set guided $line 1
       }
@@ -788,7 +786,7 @@ proc write_route_inputs {route_dir} {
   close $input
   close $output
   file delete $route_dir/all.guide
-  foreach name [dict keys $routed_nets] {
+  foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {[$net getITermCount] + [$net getBTermCount] > 1 && ![dict exists $guided $name]} {
       puts "eco: ERROR released net $name has no guide"
@@ -798,11 +796,12 @@ proc write_route_inputs {route_dir} {
 }
 
 # Route, either the released nets alone with every other wire held, or every net again
-# The held route is not the default. In run 26 the router did not check the released wires
-# and new pins against the held wires, which it takes as special nets. Sign-off found a short
-# between a clock wire and a new cell's M2 pin under it, and 333 corner spacing markers.
+# The held route is not the default until a run of it passes sign-off. In run 26 the router
+# did not check the released wires and new pins against the held wires, which it takes as
+# special nets. Sign-off found a short between a clock wire and a new cell's M2 pin under it,
+# and 333 corner spacing markers. The rounds below check the spliced layout for them.
 set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
-foreach old_log [glob -nocomplain $eco_dir/logs/6_eco_route_*.log] {
+foreach old_log [glob -nocomplain $eco_dir/logs/6_eco_route_*.log $eco_dir/logs/6_eco_check_*.log] {
   file delete $old_log
 }
 if {$keep_wires} {
@@ -833,17 +832,17 @@ if {$keep_wires} {
   # new input moved on to a nearer copy of its signal and the net ends with the pins it had.
   proc take_dropped_nets {} {
     global block routed_nets
-    set dropped 0
+    set dropped {}
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 &&
           ![dict exists $routed_nets [$net getName]]} {
         dict set routed_nets [$net getName] 1
-        incr dropped
+        lappend dropped [$net getName]
       }
     }
     return $dropped
   }
-  puts "eco: [take_dropped_nets] nets lost their wires in the global route with their pins unchanged"
+  puts "eco: [llength [take_dropped_nets]] nets lost their wires in the global route with their pins unchanged"
 
   # Read the router's violations as {sources x1 y1 x2 y2} in DBU
   proc route_markers {path} {
@@ -876,115 +875,9 @@ if {$keep_wires} {
     return 1
   }
 
-  # Route the released nets in a session of their own, with every other wire held
-  # A pin that the router leaves without an access point (DRT-1231) releases its own net and
-  # the wires within 0.3 um of its cell. A violation that stays releases the held nets that the
-  # router names in it and the wires within 0.1 um of it. The route then runs again, at most
-  # three times. In run 26's first attempt the count stopped falling after the sixth pass, so
-  # the first two attempts stop after 16 passes, and the last one runs the flow's full count.
-  set route_dir $eco_dir/route
-  set early_passes 16
-  set passes $early_passes
-  for {set attempt 1} {1} {incr attempt} {
-    write_route_inputs $route_dir
-    if {$attempt == 3} {
-      set passes $detailed_route_iterations
-    }
-    set start [clock seconds]
-    set failed [catch {exec env ECO_ROUTE_DIR=$route_dir ECO_ROUTE_PASSES=$passes openroad -exit -no_splash \
-      -threads [ord::thread_count] $script_dir/eco_route.tcl > $eco_dir/logs/6_eco_route.log 2>@1}]
-    puts "eco: attempt $attempt routed [dict size $routed_nets] nets in at most $passes passes,\
-      [expr {[clock seconds] - $start}] s"
-    file copy -force $eco_dir/logs/6_eco_route.log $eco_dir/logs/6_eco_route_$attempt.log
-    set log [open $eco_dir/logs/6_eco_route.log]
-    set output [read $log]
-    close $log
-    foreach line [split $output "\n"] {
-      if {[string match "eco_route: *" $line]} {
-        puts $line
-      }
-    }
-    set violations ""
-    regexp -line {^eco_route: (\d+) routing violations$} $output -> violations
-    if {!$failed && $violations eq ""} {
-      puts "eco: ERROR the route session gave no violation count"
-      exit 1
-    }
-    if {!$failed && $violations == 0} {
-      break
-    }
-    if {$attempt == 3} {
-      puts "eco: ERROR the route still fails after three attempts, see $eco_dir/logs/6_eco_route.log"
-      exit 1
-    }
-
-    global_route -start_incremental
-    set released 0
-    if {$failed} {
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
-      if {![llength $pins]} {
-        puts "eco: ERROR the route session failed on attempt $attempt, see $eco_dir/logs/6_eco_route.log"
-        exit 1
-      }
-      set cells {}
-      foreach {match inst_name pin_name} $pins {
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lappend cells [$iterm getInst]
-        puts "eco: no access point for $inst_name/$pin_name"
-        incr released [release_net [$iterm getNet]]
-      }
-      set areas [cell_areas $cells [expr {3 * $access_halo}]]
-    } else {
-      set areas {}
-      set markers [route_markers $route_dir/drc.rpt]
-      if {[llength $markers] != $violations} {
-        puts "eco: ERROR [llength $markers] of $violations violations read from $route_dir/drc.rpt"
-        exit 1
-      }
-      foreach marker $markers {
-        lassign $marker sources x1 y1 x2 y2
-        puts "eco: violation at ([format %.3f [expr {$x1 / 1000.0}]], [format %.3f [expr {$y1 / 1000.0}]]) between $sources"
-        foreach source [regexp -all -inline {\S+} $sources] {
-          regexp {^net:(.*)$} $source -> source
-          set net [$block findNet $source]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            if {[release_net $net]} {
-              puts "eco: releasing [$net getName], which the router names"
-              incr released
-            }
-          }
-        }
-        lappend areas [list [expr {$x1 - $access_halo}] [expr {$y1 - $access_halo}] \
-          [expr {$x2 + $access_halo}] [expr {$y2 + $access_halo}]]
-      }
-    }
-    foreach net [crossing_nets $block $areas $routed_nets] {
-      incr released [release_net $net]
-    }
-    global_route -end_incremental
-    incr released [take_dropped_nets]
-    puts "eco: attempt $attempt released $released more nets"
-    if {!$released} {
-      set passes $detailed_route_iterations
-    }
-  }
-  set routed_count 0
-  set held_count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[dict exists $routed_nets [$net getName]]} {
-      incr routed_count
-    } elseif {[$net getWire] ne "NULL"} {
-      incr held_count
-    }
-  }
-  puts "eco: $held_count nets kept their wires, $routed_count routed again"
-
-  # Put the new wires into the patched layout
-  # Each released net's entry in the NETS section of the route session's DEF replaces the
-  # entry of the same net in the patched DEF, whose held nets keep their wires as they were.
+  # Put a round's wires into the layout
+  # Each routed net's entry in the NETS section of the route session's DEF replaces the entry
+  # of the same net in the layout that the round read, whose other nets keep their wires.
   proc def_net_entries {path names} {
     set entries {}
     set file [open $path]
@@ -1016,46 +909,220 @@ if {$keep_wires} {
     return $entries
   }
 
-  set escaped_names {}
-  foreach name [dict keys $routed_nets] {
-    dict set escaped_names $name 1
-  }
-  set routed_entries [def_net_entries $route_dir/routed.def $escaped_names]
-  set input [open $route_dir/patched.def]
-  set output [open $route_dir/spliced.def w]
-  set section 0
-  set entry ""
-  set spliced 0
-  while {[gets $input line] >= 0} {
-    if {[string match "NETS *" $line]} {
-      set section 1
-    } elseif {$line eq "END NETS"} {
-      set section 0
-    } elseif {$section} {
-      if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-        set entry_name $name
-      }
-      append entry $line "\n"
-      if {[string match "*;" [string trimright $line]]} {
-        if {[dict exists $routed_entries $entry_name]} {
-          puts -nonewline $output [dict get $routed_entries $entry_name]
-          incr spliced
-        } else {
-          puts -nonewline $output $entry
+  proc splice_wires {layout routed names spliced_layout} {
+    set routed_entries [def_net_entries $routed $names]
+    set input [open $layout]
+    set output [open $spliced_layout w]
+    set section 0
+    set entry ""
+    set spliced 0
+    while {[gets $input line] >= 0} {
+      if {[string match "NETS *" $line]} {
+        set section 1
+      } elseif {$line eq "END NETS"} {
+        set section 0
+      } elseif {$section} {
+        if {$entry eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
+          set entry_name $name
         }
-        set entry ""
+        append entry $line "\n"
+        if {[string match "*;" [string trimright $line]]} {
+          if {[dict exists $routed_entries $entry_name]} {
+            puts -nonewline $output [dict get $routed_entries $entry_name]
+            incr spliced
+          } else {
+            puts -nonewline $output $entry
+          }
+          set entry ""
+        }
+        continue
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$spliced != [dict size $routed_entries] || $spliced != [dict size $names]} {
+      puts "eco: ERROR $spliced nets spliced, [dict size $routed_entries] routed in the DEF, [dict size $names] to route"
+      exit 1
+    }
+    return $spliced
+  }
+
+  # Check a layout in strips, on two tile grids
+  # Markers are {sources x1 y1 x2 y2}, once each. A tile grid of a few microns keeps the
+  # check's memory and time down, and the second grid finds what the first misses at the edges
+  # of its tiles.
+  proc check_layout {layout prefix} {
+    global block eco_dir script_dir
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set strips 3
+    set markers {}
+    foreach step [list [expr {round(1.86 * $dbu)}] [expr {round(3.0 * $dbu)}]] {
+      for {set strip 0} {$strip < $strips} {incr strip} {
+        set x1 [expr {[$die xMin] + $strip * [$die dx] / $strips}]
+        set x2 [expr {[$die xMin] + ($strip + 1) * [$die dx] / $strips}]
+        set report ${prefix}_${step}_$strip.rpt
+        set log $eco_dir/logs/6_eco_check_[file tail $prefix]_${step}_$strip.log
+        if {[catch {exec env ECO_CHECK_DEF=$layout ECO_CHECK_REPORT=$report ECO_CHECK_STEP=$step \
+            ECO_CHECK_BOX=[list $x1 [$die yMin] $x2 [$die yMax]] openroad -exit -no_splash \
+            -threads [ord::thread_count] $script_dir/eco_check.tcl > $log 2>@1}] || ![file exists $report]} {
+          puts "eco: ERROR the rule check failed, see $log"
+          exit 1
+        }
+        set found [route_markers $report]
+        set listed [regexp -all -line {^\s*violation type} [read [set file [open $report]]]]
+        close $file
+        if {[llength $found] != $listed} {
+          puts "eco: ERROR [llength $found] of $listed markers read from $report"
+          exit 1
+        }
+        foreach marker $found {
+          dict set markers $marker 1
+        }
+      }
+    }
+    return [dict keys $markers]
+  }
+
+  # Route the released nets in rounds, each in a session of its own with every other wire held
+  # The router took the held wires as special nets and checked no corner spacing against them
+  # (run 26: 333 markers at sign-off, each between a routed and a held net). So each round's
+  # wires are spliced into the layout, which a further session checks with every net regular.
+  # The nets on both sides of each marker are routed again in the next round, with all other
+  # wires held, those of earlier rounds too. A pin that the router leaves without an access
+  # point (DRT-1231) releases its own net and the wires within 0.3 um of its cell, and the
+  # round runs again.
+  set route_dir $eco_dir/route
+  file delete -force $route_dir
+  file mkdir $route_dir
+  set layout $route_dir/layout_0.def
+  write_def $layout
+  set round_nets $routed_nets
+  set max_rounds 6
+  for {set round 1} {1} {incr round} {
+    write_route_inputs $route_dir $round_nets
+    set start [clock seconds]
+    set failed [catch {exec env ECO_ROUTE_DIR=$route_dir ECO_ROUTE_DEF=$layout ECO_ROUTE_PASSES=$detailed_route_iterations \
+      openroad -exit -no_splash -threads [ord::thread_count] $script_dir/eco_route.tcl > $eco_dir/logs/6_eco_route_$round.log 2>@1}]
+    puts "eco: round $round routed [dict size $round_nets] nets, [expr {[clock seconds] - $start}] s"
+    set log [open $eco_dir/logs/6_eco_route_$round.log]
+    set output [read $log]
+    close $log
+    foreach line [split $output "\n"] {
+      if {[string match "eco_route: *" $line]} {
+        puts $line
+      }
+    }
+
+    # Release the nets at pins without access, and route the round again
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output]
+      if {![llength $pins] || $round == $max_rounds} {
+        puts "eco: ERROR the route session failed in round $round, see $eco_dir/logs/6_eco_route_$round.log"
+        exit 1
+      }
+      global_route -start_incremental
+      set cells {}
+      foreach {match inst_name pin_name} $pins {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lappend cells [$iterm getInst]
+        puts "eco: no access point for $inst_name/$pin_name"
+        release_net [$iterm getNet]
+        dict set round_nets [[$iterm getNet] getName] 1
+      }
+      foreach net [crossing_nets $block [cell_areas $cells [expr {3 * $access_halo}]] $routed_nets] {
+        release_net $net
+        dict set round_nets [$net getName] 1
+      }
+      global_route -end_incremental
+      foreach name [take_dropped_nets] {
+        dict set round_nets $name 1
       }
       continue
     }
-    puts $output $line
+
+    # Splice the round's wires and check the layout
+    set spliced_layout $route_dir/layout_$round.def
+    splice_wires $layout $route_dir/routed.def $round_nets $spliced_layout
+    set layout $spliced_layout
+    set start [clock seconds]
+    set markers [check_layout $layout $route_dir/check_$round]
+    set held_markers 0
+    set round_markers {}
+    foreach marker $markers {
+      set routed 0
+      foreach source [regexp -all -inline {\S+} [lindex $marker 0]] {
+        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed_nets $name]} {
+          set routed 1
+        }
+      }
+      if {$routed} {
+        lappend round_markers $marker
+      } else {
+        incr held_markers
+      }
+    }
+    puts "eco: round $round left [llength $round_markers] rule markers on routed nets in the spliced layout,\
+      and $held_markers between held wires alone, checked in [expr {[clock seconds] - $start}] s"
+    if {![llength $round_markers]} {
+      break
+    }
+    if {$round == $max_rounds} {
+      puts "eco: ERROR the route is not clean after $max_rounds rounds, see $eco_dir/logs"
+      exit 1
+    }
+
+    # Route the nets on both sides of each marker again
+    global_route -start_incremental
+    set round_nets {}
+    foreach marker $round_markers {
+      lassign $marker sources x1 y1 x2 y2
+      set named 0
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          puts "eco: ERROR the check names net $name, which the database lacks"
+          exit 1
+        }
+        if {![$net isSpecial]} {
+          release_net $net
+          dict set round_nets $name 1
+          incr named
+        }
+      }
+      if {!$named} {
+        puts "eco: ERROR a marker at ([expr {$x1 / 1000.0}], [expr {$y1 / 1000.0}]) names no signal net: $sources"
+        exit 1
+      }
+    }
+    global_route -end_incremental
+    foreach name [take_dropped_nets] {
+      dict set round_nets $name 1
+    }
+    puts "eco: round [expr {$round + 1}] routes [dict size $round_nets] nets named by the check"
   }
-  close $input
-  close $output
-  if {$spliced != [dict size $routed_entries] || $spliced != [dict size $routed_nets]} {
-    puts "eco: ERROR $spliced nets spliced, [dict size $routed_entries] routed in the DEF, [dict size $routed_nets] released"
-    exit 1
+  set routed_count 0
+  set held_count 0
+  set clock_routed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $routed_nets [$net getName]]} {
+      incr routed_count
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_routed [$net getName]
+      }
+    } elseif {[$net getWire] ne "NULL"} {
+      incr held_count
+    }
   }
-  puts "eco: wires of $spliced nets spliced into the patched layout"
+  puts "eco: $held_count nets kept their wires, $routed_count routed again"
+  puts "eco: [llength $clock_routed] clock nets routed again: [join [lsort $clock_routed] {, }]"
 
   # Read the spliced layout into a database and check its antennas in a session of its own
   # The layers' resistance and capacitance and the supply connection rules come from the base's
@@ -1070,7 +1137,7 @@ if {$keep_wires} {
   puts $file "set flow_scripts [file normalize $flow_scripts]"
   puts $file {source $flow_scripts/settings.tcl}
   puts $file {source $flow_scripts/load.tcl}
-  puts $file "read_def $route_dir/spliced.def"
+  puts $file "read_def $layout"
   puts $file {set tech [[ord::get_db] getTech]}
   foreach layer [[$db getTech] getLayers] {
     puts $file "set layer \[\$tech findLayer [$layer getName]\]"

@@ -9,10 +9,10 @@ source $script_dir/eco_wires.tcl
 
 set route_dir $::env(ECO_ROUTE_DIR)
 
-# Read the patched layout from DEF
+# Read the layout from DEF
 # Nets made special in a database read by read_db crash the router, so this session reads
 # the layout from DEF.
-read_def $route_dir/patched.def
+read_def $::env(ECO_ROUTE_DEF)
 set block [ord::get_db_block]
 set released {}
 set file [open $route_dir/released.txt]
@@ -20,6 +20,19 @@ while {[gets $file name] >= 0} {
   dict set released $name 1
 }
 close $file
+
+# Clear the wires of the nets to route
+# A later round reads the layout that the round before wrote, in which they are still routed.
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco_route: ERROR no net $name in the layout"
+    exit 1
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Turn a routed net into a special net with the same shapes
 proc hold_net {net} {
@@ -50,10 +63,6 @@ foreach net [$block getNets] {
     continue
   }
   if {[dict exists $released [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      puts "eco_route: ERROR released net [$net getName] still has wires"
-      exit 1
-    }
     continue
   }
   if {[$net getWire] eq "NULL"} {
@@ -71,10 +80,9 @@ if {[llength $unrouted]} {
 }
 puts "eco_route: [dict size $released] nets to route, $held nets held with $held_shapes shapes"
 
-# Route the released nets on their guides from the incremental global route
-# The ECO stage sets the number of passes, fewer than the flow's while it can still release
-# held nets around what the router leaves. The layers are bounded, because with the held wires
-# in the way the router took two nets up to M8 in run 26.
+# Route the released nets on their guides
+# The layers are bounded, because with the held wires in the way the router took two nets up
+# to M8 in run 26.
 read_guides $route_dir/released.guide
 set start [clock seconds]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer

@@ -14,7 +14,7 @@ ECO_TRIAL ?= 0
 ECO_KEEP_WIRES ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_wires.tcl eco/eco_route.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
+ECO_PNR_SCRIPTS := eco/eco.tcl eco/eco_netlist.tcl eco/eco_wires.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_leaves.tcl eco/eco_mend.tcl scripts/clock_report.tcl \
   $(addprefix flow/scripts/,settings.tcl settings_route.tcl load.tcl corners.tcl)
 
 ECO_PNR_ENV = ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
@@ -46,11 +46,11 @@ eco-layout: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
 # Every pass starts with a line "Start <n>th ... iteration", whatever tiles it routes.
 $(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
 	$(call eco_pnr_stage,eco,6_eco)
-	@awk 'FNR == 1 { attempts++ } \
+	@awk 'FNR == 1 { runs++ } \
 	  /Start [0-9]+(st|nd|rd|th) [a-z ]+ iteration/ { passes++ } \
 	  /Number of violations = / { count = $$NF; sub(/\.$$/, "", count) } \
 	  END { if (!passes) { print "eco-pnr: no detailed routing pass in the route logs"; exit 1 } \
-	    printf "eco-pnr: %d detailed routing passes in %d attempts, %s violations after the last\n", passes, attempts, count }' \
+	    printf "eco-pnr: %d detailed routing passes in %d router runs, %s violations after the last\n", passes, runs, count }' \
 	  $(ECO_PNR_DIR)/logs/6_eco_route_[0-9].log
 
 # Edit and place only, and time the ECO's paths on the placement estimate
