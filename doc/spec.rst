@@ -1113,16 +1113,18 @@ pins changed, which includes the clock leaves that gain a flop, and of the
 signal nets with a wire on M1 to M3 within 0.1 um of a new cell. A separate
 session (``eco/eco_route.tcl``) reads the patched layout from DEF, turns every
 other routed net into a special net with the same shapes and routes the
-released nets alone, at most three times, releasing the held nets that the
-router names in what it leaves. The new wiring replaces the released nets'
-entries in the patched DEF, and the routed database is read from it with the
-base's layer resistance and capacitance and supply connection rules, which
-DEF does not carry. On run 24's layout it kept 57,909 nets and routed 2,015
-again with 0 router violations, but the router does not check new wires and
-pins against special nets as it does against routed ones. Sign-off found a
-short between a held clock leaf and the M2 pin of a new full adder placed
-under it, 333 corner spacing markers between released and held nets, and two
-released nets on M8, above the signal layers.
+released nets alone. The new wiring replaces the released nets' entries in the
+DEF, and the routed database is read from it with the base's layer resistance
+and capacitance and supply connection rules, which DEF does not carry. On run
+24's layout it kept 57,909 nets and routed 2,015 again with 0 router
+violations (run 26), but the router does not check the corner spacing of new
+wires against special nets. Sign-off found a short between a held clock leaf
+and the M2 pin of a new full adder placed under it, and 333 corner spacing
+markers between released and held nets. The route now runs in rounds, and
+after each one ``eco/eco_check.tcl`` checks the spliced layout with every net
+regular. The nets on both sides of each marker are routed again in the next
+round. In run 27 the markers fell only from 339 to 195 in the second round,
+because the nets routed again meet other held wires, and the run was stopped.
 ``make eco-arrivals`` compares the clock arrival at every register with the
 base's, each on its own extraction.
 

@@ -963,7 +963,7 @@ if {$keep_wires} {
         set x1 [expr {[$die xMin] + $strip * [$die dx] / $strips}]
         set x2 [expr {[$die xMin] + ($strip + 1) * [$die dx] / $strips}]
         set report ${prefix}_${step}_$strip.rpt
-        set log $eco_dir/logs/6_eco_check_[file tail $prefix]_${step}_$strip.log
+        set log $eco_dir/logs/6_eco_[file tail $prefix]_${step}_$strip.log
         if {[catch {exec env ECO_CHECK_DEF=$layout ECO_CHECK_REPORT=$report ECO_CHECK_STEP=$step \
             ECO_CHECK_BOX=[list $x1 [$die yMin] $x2 [$die yMax]] openroad -exit -no_splash \
             -threads [ord::thread_count] $script_dir/eco_check.tcl > $log 2>@1}] || ![file exists $report]} {
