@@ -79,5 +79,10 @@ What was not done
 - No held-wire route has passed sign-off yet. A third attempt needs the held wires in a form
   that the router checks with every rule. Two forms have been tried. Held as special nets,
   they are not checked for corner spacing (runs 26 and 27). Left as routed nets with their
-  guides cleared, the router took up the whole die (the probe in run 26's record). A form
-  not yet tried is a routing obstruction on each held shape's layer.
+  guides cleared, the router took up the whole die (the probe in run 26's record).
+- A probe tried a third form after the run. Every held shape of round 2's layout became a
+  routing obstruction on its layer (2,199,592 obstructions for 59,611 nets, made in 32 s),
+  and round 3's 313 nets were routed among them. The router's count went 3,547, 907, 911,
+  217, 123, 85, 56, 51, 51 and 33 in ten passes, against 1,698 to 29 in seven with special
+  nets, and the session grew to 33 GB. It was stopped there to leave memory for the clean
+  build's ECO route, so neither its final count nor a check of its wires is known.

@@ -44,15 +44,17 @@ the same ECO on run 19's layout, also passed sign-off and is the ECO revision of
 
 The ECO stage still routes every net of the layout again, the clock tree's wires included,
 so the ECO revision's wires are new even where the change does not touch them (port register
-skew moved from 38.6 to 37.4 ps at SS between runs 24 and 25). Run 26 tried a route that keeps
-every wire of the base except those of the nets that the change needs (`ECO_KEEP_WIRES=1`).
-It kept 57,909 nets, routed 2,015 again and ended with 0 router violations, and the ring
-clock's arrival stayed at 141.6 ps. It failed sign-off, however, on a short between a kept
-clock leaf and the M2 pin of a new full adder placed under it, on corner spacing between new
-and kept wires (333 markers in the routing check, 269 in the DRC deck's windows), and on two
-new nets on M8, because the router took the kept nets as special nets and did not check
-against them. This stays open, and the default stays the full
-route (runs/26-eco-kept-wires.rst).
+skew moved from 38.6 to 37.4 ps at SS between runs 24 and 25). A route that keeps every wire
+of the base except those of the nets that the change needs (`ECO_KEEP_WIRES=1`) has been
+tried twice and has not passed sign-off. The router takes the kept nets as special nets and
+does not check the corner spacing of new wires against them. Run 26 kept 57,909 nets, routed
+2,015 again and ended with 0 router violations and the ring clock's arrival unchanged at
+141.6 ps, but sign-off found 333 corner spacing markers between new and kept wires and a
+short between a kept clock leaf and the M2 pin of a new full adder placed under it
+(runs/26-eco-kept-wires.rst). Run 27 checked the spliced layout after each route round and
+routed the nets at each marker again, but the nets routed again met other kept wires, and
+the markers fell only from 339 to 195 in the second round (runs/27-eco-route-rounds.rst).
+This stays open, and the default stays the full route.
 
 ## Release 1.0
 
@@ -193,7 +195,7 @@ threads. Each step can also be run alone:
 | `make eco-size` | maps the ECO logic and counts its cells per lane |
 | `make eco-synth` | synthesizes the patched RTL (`build/eco/flow/results/crm/1_synth.v`) |
 | `make eco-trial` | runs the ECO's edit and placement only and times its paths on the placement estimate |
-| `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`); `ECO_KEEP_WIRES=1` keeps the base's wires, which failed sign-off in run 26 |
+| `make eco-layout` | runs the ECO on the base's final database to its GDS (`build/eco/pnr/6_final.*`); `ECO_KEEP_WIRES=1` keeps the base's wires, which has not passed sign-off (runs 26 and 27) |
 | `make eco-arrivals` | compares the clock arrival at every register of the ECO layout with the base's |
 | `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` |
 | `make signoff` | both revisions on a fresh build, and the full sign-off |
