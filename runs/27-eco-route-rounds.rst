@@ -86,3 +86,8 @@ What was not done
   217, 123, 85, 56, 51, 51 and 33 in ten passes, against 1,698 to 29 in seven with special
   nets, and the session grew to 33 GB. It was stopped there to leave memory for the clean
   build's ECO route, so neither its final count nor a check of its wires is known.
+- A second probe made obstructions only of the 24,016 held nets with a shape within 0.5 um
+  of round 3's guides (1,101,777 obstructions) and held the other 35,595 nets as special
+  nets. It still reached 22.8 GB in its first pass. The kernel ended it twice for memory
+  beside the clean build, and it was stopped a third time before its first pass ended, so
+  it gave no count.

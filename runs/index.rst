@@ -38,6 +38,8 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 25  ECO on run 24; sign-off             f647e80 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 25: the ECO on run 24's layout
 26  ECO on run 24, wires kept; failed   b51ae2f +6.7       0.0       +5.0   n/a      0     7,822.1       Run 26: the ECO with the base's wires kept, failed
 27  ECO on run 24, rounds; stopped      f23898a not timed  not timed n/a    n/a      195   not measured  Run 27: the held-wire ECO route in checked rounds, stopped
+28  clean build, base; release 1.1      6b4b521 +4.6       0.0       +10.9  0        0     7,783.8       Run 28: one clean build of both revisions for release 1.1
+28b clean build, ECO; release 1.1       6b4b521 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 28: one clean build of both revisions for release 1.1
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -55,3 +57,4 @@ Run 26's DRC column is the router's count. Sign-off's DRC, LVS and routing check
 that layout (see its record).
 Run 27 wrote no layout. Its DRC column gives the markers on routed nets of its last rule
 check, after the second of its route rounds.
+Run 28's two rows are the base and the ECO revision of one build.

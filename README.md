@@ -20,6 +20,10 @@ other cells orange, filler and taps are left out, and the candidate regions
 of the floorplan are pale yellow. The congestion map of run 24's global route
 is `runs/img/congestion.png`.
 
+Release 1.1 holds both revisions as one `make signoff` built them from a clean checkout of
+commit 6b4b521 (run 28). That build gave run 24's base and run 25's ECO revision again,
+figure for figure, and both pass `signoff run --release` (section "Releases").
+
 The base is signed off. Run 24 (flow at commit 258b4f4) gave SIGNOFF PASS with
 `signoff run signoff/crm.toml --record`: 28 checks passed, with setup +4.6 ps at SS, hold
 +10.9 ps at FF, port register skew 38.6 ps at SS against 42.1 ps, clock pin slew 47.7 ps at
@@ -56,20 +60,35 @@ routed the nets at each marker again, but the nets routed again met other kept w
 the markers fell only from 339 to 195 in the second round (runs/27-eco-route-rounds.rst).
 This stays open, and the default stays the full route.
 
-## Release 1.0
+## Releases
 
-Release 1.0 was made on commit f13ab57, on the layouts of runs 19 and 21. No release has
-been made on runs 24 and 25 yet, because they have not been built by one `make signoff` from
-a clean checkout, which a release needs. `signoff run signoff/crm.toml --release` gave
-SIGNOFF PASS for the base (29 checks passed) on run 19's layout, and `signoff run
-signoff/crm_eco.toml --release` gave SIGNOFF PASS for the ECO revision (30 checks passed)
-on run 21's layout, with nothing open. The release holds both revisions' GDS and hand-off
-views: `make views` writes the base's to `build/views/`, and `make signoff-eco` the ECO
-revision's to `build/eco/views/`, with the formatter pin order of `doc/pin_order.rst`.
+| Release | Commit | Build | Base | ECO revision | `signoff run --release` |
+|---|---|---|---|---|---|
+| 1.1 | 6b4b521 | run 28, one `make signoff` from a clean checkout with an empty build folder, 246 minutes | run 24's layout, rebuilt | run 25's layout, rebuilt | SIGNOFF PASS on both, 29 and 30 checks passed |
+| 1.0 | f13ab57 | one `make signoff` of that commit | run 19's layout | run 21's layout | SIGNOFF PASS on both, 29 and 30 checks passed |
 
-To build release 1.0 again, check out commit f13ab57 into a folder of its own beside the
-locked limits, with an empty `build/`, and run `make signoff` there. That commit's stages
-built runs 19 and 21. This rebuild has not been run since the release was made.
+A release holds both revisions' GDS and hand-off views: `make views` writes the base's to
+`build/views/`, and `make signoff-eco` the ECO revision's to `build/eco/views/`, with the
+formatter pin order of `doc/pin_order.rst`.
+
+Release 1.1 closes the base and the ECO revision on layouts that keep each lane's candidate
+logic in its region, and it is built from committed files alone. Its sign-off figures equal
+those of runs 24 and 25 (`runs/28-release-1.1.rst`). Still open in release 1.1:
+
+- The ECO stage routes every net of the layout again, the clock tree's wires included. The
+  route that keeps the base's wires has failed twice (runs 26 and 27), and a third attempt
+  has not been made. In this release a register whose clock leaf gained no flop arrives up
+  to 6.9 ps later at SS than in the base, and the ring clock 0.4 ps later.
+- The ECO leaves 5 of its 300 instances and +5.8 ps of hold at FF on the history flop's scan
+  hop in lane 0, little room for a second late change on this layout.
+- The base has 4,340 hold buffers, against the design review's budget of about 4,200.
+- The closest setup paths are the base's own: lane 2's table-port read (+4.0 ps in the ECO
+  revision) and the core reset into lane 2's pattern unit.
+
+To build a release again, check out its commit into a folder of its own beside the locked
+limits, with an empty `build/`, and run `make signoff` there. Release 1.1's build is run 28.
+Release 1.0's commit built runs 19 and 21, and its rebuild has not been run since that
+release was made.
 
 ## RTL freeze
 
@@ -94,27 +113,31 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Clock pin slew at TT | at most 60 ps | 47.7 ps | 46.8 ps | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 24, 258b4f4; ECO run 25, f647e80 |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Clock pin slew at TT | at most 60 ps | 47.7 ps | 46.8 ps | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
-| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4; ECO run 25, f647e80 |
-| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.4% of 58,252 cells | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 24, 258b4f4; ECO run 25, f647e80 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement, ECO cells beside the state flops | base run 24, floorplan check of 258b4f4; ECO run 25, f647e80 |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4; ECO run 25, f647e80 |
-| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,252; 51,838 synthesized | base run 24, 258b4f4; ECO run 25, f647e80 |
-| ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80 |
+| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.4% of 58,252 cells | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement, ECO cells beside the state flops | base run 24, floorplan check of 258b4f4; ECO run 25, f647e80, and run 28, 6b4b521 |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,252; 51,838 synthesized | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80, and run 28, 6b4b521 |
 
 The base's figures are sign-off's on run 24 (flow of commit 258b4f4), and the ECO
 revision's on run 25 (ECO stage of commit f647e80 on run 24's layout), with the own checks on
-the same layouts.
+the same layouts. Run 28, the clean build of commit 6b4b521 for release 1.1, gave each of
+them again. For the base, each of sign-off's 91 figures but the RTL simulation's time, and
+the text of each of its 258 check items but for file paths, equals run 24's. For the ECO
+revision, the recorded figures, the slack at each corner, skew, slew and IR drop equal run
+25's.
 
 The ECO is larger than the requirements' estimate of one history flop per lane and about
 40 to 90 gates in all. It adds two flops per lane and 289 gates, 295 instances in all. The
@@ -167,7 +190,7 @@ signoff/crm.toml --early`. `make signoff` rebuilds everything from a clean
 checkout: the base to GDS and its hand-off views, then the ECO revision on the
 base's final database, with its own views. It runs `signoff run` on
 `signoff/crm.toml` and `signoff/crm_eco.toml` and every own check on both
-layouts, and fails if any of them failed. It takes about five hours on 8
+layouts, and fails if any of them failed. It took 246 minutes on 8
 threads. Each step can also be run alone:
 
 | Command | What it does |
