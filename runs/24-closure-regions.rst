@@ -156,7 +156,8 @@ shift setup +221.9 ps at SS. Port skew read 38.6, 34.8 and 32.8 ps at SS, TT and
 42.1 ps (lane 2's ``table_write_data[113]``), and the clock pin slew 47.7 ps at TT against
 60 ps (lane 1's ``threshold_s9[1]``). Power was 59.87 mW and IR drop 1.84% (12.9 mV, at
 lane 2's pattern table). Mutants caught 86.7% (control 90%), and coverage was 98.4% of lines
-and 98.7% of branches.
+and 98.7% of branches. The worst setup and hold paths at SS and FF of this sign-off run are
+in ``runs/24-worst-paths.txt``.
 
 Not checked
 -----------

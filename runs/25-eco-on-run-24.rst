@@ -102,6 +102,10 @@ or outline. Setup was +4.0, +175.4 and +230.0 ps at SS, TT and FF, hold +21.3, +
 and FF, and the clock pin slew 46.8 ps at TT. Power was 59.89 mW and IR drop 1.84%. Mutants
 caught 90% (control 85%), and coverage was 99.6% of lines and 99.2% of branches.
 
+This run's own sign-off reports were overwritten before an excerpt of its worst paths was
+made. Run 28 rebuilt the same layout with the same figures, and its excerpt is
+``runs/28-eco-worst-paths.txt``.
+
 Not checked
 -----------
 
