@@ -88,6 +88,21 @@ What was not done
   build's ECO route, so neither its final count nor a check of its wires is known.
 - A second probe made obstructions only of the 24,016 held nets with a shape within 0.5 um
   of round 3's guides (1,101,777 obstructions) and held the other 35,595 nets as special
-  nets. It still reached 22.8 GB in its first pass. The kernel ended it twice for memory
-  beside the clean build, and it was stopped a third time before its first pass ended, so
-  it gave no count.
+  nets. Beside the clean build the kernel ended it twice for memory, and it was stopped once.
+  Run alone after that build, at eight threads, it routed round 3's 313 nets in 2,153 s, with
+  the router's count going 3,559, 920, 881, 173, 100, 64 and ending at 24 after 24 passes
+  (21 end-of-line keep-out, 2 metal spacing, 1 end-of-line spacing). Its wires were spliced
+  into round 2's layout and checked as in the rounds:
+
+  ======================================== ================== ======================
+  Round 3's 313 nets                       Special nets       Obstructions near them
+  ======================================== ================== ======================
+  Markers on them before the round         201                201
+  Markers on them after the round          not checked        25
+  Corner spacing among those               n/a                0
+  Session peak                             13.3 GB, stopped   42.5 GB
+  ======================================== ================== ======================
+
+  So with obstructions the router kept the corner spacing to the held wires, and what was
+  left is the router's own count, end-of-line rules that it saw and did not clear in 24
+  passes. The peak of 42.5 GB on a 47 GB machine is the obstacle to using it as it stands.

@@ -58,7 +58,9 @@ short between a kept clock leaf and the M2 pin of a new full adder placed under 
 (runs/26-eco-kept-wires.rst). Run 27 checked the spliced layout after each route round and
 routed the nets at each marker again, but the nets routed again met other kept wires, and
 the markers fell only from 339 to 195 in the second round (runs/27-eco-route-rounds.rst).
-This stays open, and the default stays the full route.
+A probe that held the kept wires near the routed nets as routing obstructions instead left
+no corner spacing marker in one round, but its session peaked at 42.5 GB of the machine's
+47 GB. This stays open, and the default stays the full route.
 
 ## Releases
 
