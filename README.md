@@ -67,7 +67,7 @@ no corner spacing marker in one round, but its session peaked at 42.5 GB of the 
 | Release | Commit | Build | Base | ECO revision | `signoff run --release` |
 |---|---|---|---|---|---|
 | 1.1 | 6b4b521 | run 28, one `make signoff` from a clean checkout with an empty build folder, 246 minutes | run 24's layout, rebuilt | run 25's layout, rebuilt | SIGNOFF PASS on both, 29 and 30 checks passed |
-| 1.0 | f13ab57 | one `make signoff` of that commit | run 19's layout | run 21's layout | SIGNOFF PASS on both, 29 and 30 checks passed |
+| 1.0 | f13ab57 | runs 19 and 21, built by that commit's stages | run 19's layout | run 21's layout | SIGNOFF PASS on both, 29 and 30 checks passed |
 
 A release holds both revisions' GDS and hand-off views: `make views` writes the base's to
 `build/views/`, and `make signoff-eco` the ECO revision's to `build/eco/views/`, with the
