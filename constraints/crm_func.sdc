@@ -92,8 +92,9 @@ set_false_path -hold -from $ring_payload -to [get_clocks clk]
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_station.u_sync_acknowledge.stage1*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ring_station.u_sync_acknowledge.stage1*/D}]
 
-# A table port loads its answer before it raises the acknowledge and keeps it until the
-# next request, so the station reads a stable answer two ring stages later.
+# A table port loads its answer at the clk edge that raises the acknowledge and holds it until
+# the next request. The station reads the answer only after its two-flop acknowledge synchronizer
+# shows the acknowledge, and this bound equals the acknowledge's, so the answer has settled.
 set lane_answers [get_cells {lane*.u_table_port.answer_*}]
 set_max_delay 841.7 -ignore_clock_latency -from $lane_answers -to [get_clocks ring_clk]
 set_false_path -hold -from $lane_answers -to [get_clocks ring_clk]

@@ -106,38 +106,36 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -site $site_name \
   -core_area "$core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]"
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Shorten the rows that run into the notch
+# Shorten the rows beside the notch, inset from its edges by the core margin
+# A cell's rails overhang its row by half their width, so a row that ended at the notch edge would
+# draw supply metal inside the notch.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set inset [expr {round($core_margin * $dbu)}]
 set shortened 0
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  if {$y < $notch_y_dbu} {
+  set row_site [$row getSite]
+  if {$y + [$row_site getHeight] <= $notch_y_dbu - $inset} {
     continue
   }
   set name [$row getName]
   set orient [$row getOrient]
   set direction [$row getDirection]
   set spacing [$row getSpacing]
-  set row_site [$row getSite]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $row_site $x $y $orient $direction [expr {($notch_x_dbu - $x) / $spacing}] $spacing
+  odb::dbRow_create $block $name $row_site $x $y $orient $direction [expr {($notch_x_dbu - $inset - $x) / $spacing}] $spacing
   incr shortened
 }
-puts "floorplan: $shortened rows stop at the notch"
+puts "floorplan: $shortened rows stop [format %.2f $core_margin] um short of the notch"
 
 # Block the notch for placement and routing
-# The rail layers start their obstruction above the notch edge, because the top row of the short leg shares its rail with that edge.
 set die_width_dbu [[$block getDieArea] xMax]
 set die_height_dbu [[$block getDieArea] yMax]
 odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $die_width_dbu $die_height_dbu
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    set bottom $notch_y_dbu
-    if {[lsearch $rail_layers [$layer getName]] >= 0} {
-      set bottom [expr {$notch_y_dbu + round($notch_rail_clearance * $dbu)}]
-    }
-    odb::dbObstruction_create $block $layer $notch_x_dbu $bottom $die_width_dbu $die_height_dbu
+    odb::dbObstruction_create $block $layer $notch_x_dbu $notch_y_dbu $die_width_dbu $die_height_dbu
   }
 }
 

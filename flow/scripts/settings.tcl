@@ -35,8 +35,6 @@ set pin_length 0.288
 set pin_corner_margin 2.0
 
 # Power grid
-set rail_layers {M1 M2}
-set notch_rail_clearance 0.036
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
