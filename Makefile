@@ -136,7 +136,7 @@ early: $(EARLY_INPUT)
 # The sign-off command and every own check run even when one of them fails, so that one
 # run lists every miss. The target fails if any of them did.
 FINAL_STAGES := $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
-OWN_CHECKS := check-scan-shift check-four-state check-bench-figures check-vt check-utilization clock-report
+OWN_CHECKS := check-scan-shift check-four-state check-bench-figures check-vt check-utilization clock-report check-outline
 
 # The ECO revision follows the base, on the base's final database, with the same checks.
 ECO_VIEWS_VARS := VIEWS_ODB=build/eco/pnr/6_final.odb VIEWS_DIR=build/eco/views VIEWS_STAMP_DIR=build/eco/stamps \
@@ -175,7 +175,7 @@ signoff-eco: $(FINAL_STAGES) eco-src eco-synth eco-layout
 	  echo "signoff: make $$check on the ECO RTL"; \
 	  DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
-	for check in check-vt check-utilization check-pin-order; do \
+	for check in check-vt check-utilization check-outline check-pin-order; do \
 	  echo "signoff: make $$check on the ECO layout"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_VIEWS_VARS) || failed="$$failed $$check"; \
 	done; \

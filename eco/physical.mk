@@ -73,14 +73,7 @@ $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/6_final.spef:
 # Stream the GDS as the base does, with its own technology file beside the DEF
 $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb
 	@echo "eco-pnr: gds"
-	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(ECO_PNR_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_PNR_DIR) > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crm -rd in_def=$(ECO_PNR_DIR)/6_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_PNR_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_PNR_DIR)/logs/6_gds.log 2>&1 || \
-	  { rm -f $@; tail -n 20 $(ECO_PNR_DIR)/logs/6_gds.log; exit 1; }
-	@grep -E 'ERROR|WARNING' $(ECO_PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
-	@ls -l $@
+	$(call stream_gds,$(ECO_PNR_DIR),$@)
 
 # Show that the stage stops on a netlist master that the database lacks and on the change limit
 ECO_FAULT_DIR := $(ECO_PNR_DIR)/faults

@@ -62,7 +62,7 @@ pnr_grt_inputs := $(STAMP_DIR)/pnr_cts.sha $(PNR_SCRIPTS)/grt.tcl
 pnr_route_inputs := $(STAMP_DIR)/pnr_grt.sha $(PNR_SCRIPTS)/route.tcl
 pnr_repair_inputs := $(STAMP_DIR)/pnr_route.sha $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/repair.tcl
 pnr_final_inputs := $(STAMP_DIR)/pnr_repair.sha $(PNR_SCRIPTS)/final.tcl scripts/loop_slack.tcl
-pnr_gds_inputs := $(STAMP_DIR)/pnr_final.sha
+pnr_gds_inputs := $(STAMP_DIR)/pnr_final.sha scripts/gds_outline.py
 pnr_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
 
 $(STAMP_DIR)/pnr_floorplan.sha: $(PNR_NETLIST)
@@ -121,16 +121,28 @@ GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 GDS_CELLS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Leave the placement blockage and the regions out of the stream, and draw the boundary as the L,
+# because the platform's settings put a rectangle over the notch on each of these layers.
+define stream_gds
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1) > $(1)/logs/6_gds.log 2>&1
+	@sed -i -e 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' \
+	  -e 's|<produce-regions>true<|<produce-regions>false<|' $(1)/klayout.lyt
+	@grep -q '<produce-placement-blockages>false<' $(1)/klayout.lyt && grep -q '<produce-regions>false<' $(1)/klayout.lyt || \
+	  { echo "gds: $(1)/klayout.lyt has no placement blockage or region setting to turn off"; exit 1; }
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crm -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(2) -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/6_gds.log 2>&1 || \
+	  { rm -f $(2); tail -n 20 $(1)/logs/6_gds.log; exit 1; }
+	@$(PYTHON_EXE) scripts/gds_outline.py --gds $(2) --def $(1)/6_final.def >> $(1)/logs/6_gds.log 2>&1 || \
+	  { rm -f $(2); tail -n 20 $(1)/logs/6_gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING|^gds_outline: ' $(1)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
+	@ls -l $(2)
+endef
+
 $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr_gds.sha | $(PNR_DIR)/6_final.odb
 	@echo "pnr: gds"
-	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(PNR_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR) > $(PNR_DIR)/logs/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crm -rd in_def=$(PNR_DIR)/6_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(PNR_DIR)/logs/6_gds.log 2>&1 || \
-	  { rm -f $@; tail -n 20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
-	@grep -E 'ERROR|WARNING' $(PNR_DIR)/logs/6_gds.log | sort | uniq -c | head -n 20 || true
-	@ls -l $@
+	$(call stream_gds,$(PNR_DIR),$@)
 
 # Count the hold buffers of the final layout by path class
 .PHONY: hold-classes

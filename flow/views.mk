@@ -134,13 +134,18 @@ check-utilization-fault: $(VIEWS_ODB) $(CHECK_SYNTH_ODB)
 	@echo "fault: check_utilization failed on both altered databases"
 
 # Abstract read-back
-VIEWS_FAULT_LEF = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)/faults/lef
-
-views-lef-fault: $(VIEWS_ODB)
+# The abstract's outline and obstructions are held to the drawn shapes by check-outline, so its
+# fault target runs that check on the uncut abstract.
+views-lef-fault: $(OUTLINE_DIR)/6_final.gds
 	@echo "fault: an abstract whose obstructions still cover the notch"
 	$(call views_fault_input,views_uncut_abstract,$(VIEWS_ODB),$(VIEWS_DIR)/faults/lef/crm.lef)
-	$(call views_fault_check,$(VIEWS_SCRIPTS)/views_lef_check.tcl,fault_views_lef_check,$(VIEWS_FAULT_LEF),[0-9]+ obstruction shapes reach into the notch)
-	@echo "fault: views_lef_check failed on the altered abstract"
+	@status=0; $(PYTHON_EXE) scripts/check_outline.py --def $(OUTLINE_DIR)/6_final.def --abstract $(VIEWS_DIR)/faults/lef/crm.lef \
+	  $(OUTLINE_ARGS) > $(VIEWS_DIR)/logs/fault_views_lef.log 2>&1 || status=$$?; \
+	  grep '^check_outline: ' $(VIEWS_DIR)/logs/fault_views_lef.log || true; \
+	  if [ $$status -eq 0 ]; then echo "fault: check_outline passed the uncut abstract"; exit 1; fi; \
+	  grep -Eq '^check_outline: FAIL [1-9][0-9]* abstract shapes lie outside the L' $(VIEWS_DIR)/logs/fault_views_lef.log || \
+	  { tail -n 20 $(VIEWS_DIR)/logs/fault_views_lef.log; echo "fault: check_outline failed for another reason"; exit 1; }
+	@echo "fault: check_outline failed on the uncut abstract"
 
 # Formatter pin order
 # The table in the integration notes is generated from the final layout. check-pin-order
@@ -155,3 +160,32 @@ check-pin-order: $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_DIR)
 	@PIN_ODB=$(VIEWS_ODB) PIN_RST=$(VIEWS_DIR)/pin_order.rst $(OPENROAD) -exit -no_splash -threads 1 scripts/pin_order.tcl
 	@diff -u $(PIN_ORDER_DOC) $(VIEWS_DIR)/pin_order.rst && echo "check-pin-order: $(VIEWS_ODB) has the pin order of $(PIN_ORDER_DOC)"
+
+# Drawn shapes against the L
+# The final DEF is read with every cell's LEF geometry, and the GDS with every cell's layout. The
+# abstract is compared with the L and with the drawn metal.
+OUTLINE_DIR = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
+OUTLINE_ARGS = --lef $(GDS_LEFS)
+
+define outline_check
+	@mkdir -p $(VIEWS_DIR)/logs
+	@status=0; $(PYTHON_EXE) scripts/check_outline.py $(1) $(OUTLINE_ARGS) > $(VIEWS_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	  grep '^check_outline: ' $(VIEWS_DIR)/logs/$(2).log || true; \
+	  if [ $$status -ne 0 ]; then grep -q '^check_outline: FAIL' $(VIEWS_DIR)/logs/$(2).log || tail -n 20 $(VIEWS_DIR)/logs/$(2).log; exit $$status; fi
+endef
+
+.PHONY: check-outline check-outline-fault
+check-outline: $(OUTLINE_DIR)/6_final.gds $(VIEWS_DIR)/crm.lef
+	$(call outline_check,--def $(OUTLINE_DIR)/6_final.def --gds $(OUTLINE_DIR)/6_final.gds --abstract $(VIEWS_DIR)/crm.lef,check_outline)
+
+check-outline-fault: $(OUTLINE_DIR)/6_final.gds $(VIEWS_DIR)/crm.lef
+	@echo "fault: a copy with VSS rails on M1 and M2 centred on the notch's south edge, 9 nm into the notch"
+	$(call views_fault_input,outline_rail_in_notch,$(VIEWS_ODB),$(VIEWS_DIR)/faults/rail_in_notch.def)
+	@status=0; $(PYTHON_EXE) scripts/check_outline.py --def $(VIEWS_DIR)/faults/rail_in_notch.def --abstract $(VIEWS_DIR)/crm.lef \
+	  $(OUTLINE_ARGS) > $(VIEWS_DIR)/logs/fault_check_outline.log 2>&1 || status=$$?; \
+	  grep '^check_outline: ' $(VIEWS_DIR)/logs/fault_check_outline.log || true; \
+	  if [ $$status -eq 0 ]; then echo "fault: check_outline passed the broken input"; exit 1; fi; \
+	  grep -Eq '^check_outline: FAIL [1-9][0-9]* of [0-9]+ DEF shapes' $(VIEWS_DIR)/logs/fault_check_outline.log && \
+	  grep -Eq '^check_outline: FAIL drawn metal shapes .*: M1 [1-9]' $(VIEWS_DIR)/logs/fault_check_outline.log || \
+	  { tail -n 20 $(VIEWS_DIR)/logs/fault_check_outline.log; echo "fault: check_outline failed for another reason"; exit 1; }
+	@echo "fault: check_outline failed on the altered layout"

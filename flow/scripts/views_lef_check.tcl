@@ -34,24 +34,6 @@ odb::read_db $database $views_db
 set block [[$database getChip] getBlock]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-if {![info exists notch]} {
-  puts "views_lef_check: FAIL $views_db has no notch"
-  exit 1
-}
-lassign $notch notch_x notch_y notch_right notch_top
-set l_area [expr {double([$die dx]) * [$die dy] - double($notch_right - $notch_x) * ($notch_top - $notch_y)}]
-
-proc overlaps {box} {
-  global notch
-  lassign $notch nx0 ny0 nx1 ny1
-  return [expr {[$box xMin] < $nx1 && [$box xMax] > $nx0 && [$box yMin] < $ny1 && [$box yMax] > $ny0}]
-}
 
 # Compare class and size
 result [expr {[$master getType] eq "BLOCK" && [$master getWidth] == [$die dx] && [$master getHeight] == [$die dy]}] \
@@ -82,27 +64,10 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $mismatched] && [llength [$master getMTerms]] == [llength [$block getBTerms]]}] \
   "[llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports, [llength $mismatched] differ in direction or shape[expr {[llength $mismatched] ? " ([lrange $mismatched 0 4])" : ""}]"
 
-# Check the obstructions against the L
-set in_notch 0
-dict set areas OVERLAP 0.0
-foreach box [$master getObstructions] {
-  set layer [[$box getTechLayer] getName]
-  dict set areas $layer [expr {([dict exists $areas $layer] ? [dict get $areas $layer] : 0.0) + double([$box getDX]) * [$box getDY]}]
-  incr in_notch [overlaps $box]
-}
-result [expr {$in_notch == 0}] "$in_notch obstruction shapes reach into the notch"
-result [expr {[dict get $areas OVERLAP] == $l_area}] \
-  [format "OVERLAP outline %.1f um2 against the L's %.1f um2" [expr {[dict get $areas OVERLAP] / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}]]
-set partial {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  if {![dict exists $areas $layer] || [dict get $areas $layer] != $l_area} {
-    lappend partial $layer
-  }
-}
-result [expr {![llength $partial]}] "routing layers whose obstructions do not cover the L: [expr {[llength $partial] ? $partial : {none}}]"
+# The obstructions and the OVERLAP outline are compared with the drawn shapes by check-outline
 
 if {$failed} {
   puts "views_lef_check: FAIL $failed checks on $lef"
   exit 1
 }
-puts "views_lef_check: PASS $lef reads back as the L"
+puts "views_lef_check: PASS $lef reads back with the block's size and pins"

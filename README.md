@@ -213,6 +213,7 @@ threads. Each step can also be run alone:
 | `make check-bench-figures` | checks the bench's latency and throughput |
 | `make check-vt` | checks the SLVT share of the final layout |
 | `make check-utilization` | measures utilization over the L |
+| `make check-outline` | holds every drawn shape of the final DEF and GDS, and the abstract, to the L |
 | `make clock-report` | prints the clock latency, port register skew, hold buffer count and set-choice loop slack |
 | `make eco-src` | applies the patches of `eco/` to a copy of the sources under `build/eco/src` |
 | `make eco-bench` | runs the ECO revision's bench, mutants and coverage through `signoff run --only` |
