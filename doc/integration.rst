@@ -72,7 +72,9 @@ unchanged and in order. Frame layout, answers and status codes are given in
 *Interface*, section "Register ring".
 
 The station serves one request at a time and holds ``ring_in_ready`` low
-while it does, so frames behind a request wait until its response has left.
+while it does, so frames behind a request wait until its response has been
+handed to the station's output register. The station passes at most one
+frame every two ``ring_clk`` cycles.
 A request to a core in reset is answered with the status core in reset, and
 the ring never waits for a core that is held in reset.
 

@@ -14,7 +14,7 @@ Ports
 ==================== === ===== ============ ==============================================
 Port                 Dir Width Clock        Function
 ==================== === ===== ============ ==============================================
-``clk``              in  1                  Core clock, 1,188 MHz
+``clk``              in  1                  Core clock, 100 to 1,188 MHz
 ``rst_n``            in  1     async        Core reset, active low
 ``pix_in_valid``     in  1     ``clk``      A pixel for all three lanes
 ``pix_in_sof``       in  1     ``clk``      First pixel of a field
@@ -40,7 +40,8 @@ Port                 Dir Width Clock        Function
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 ``pix_in_*`` is sampled at each rising edge of ``clk``. ``ring_in_*`` and
 ``ring_out_ready`` are sampled at each rising edge of ``ring_clk``. A ring
-frame moves when valid and ready are both high at a rising edge.
+frame moves when valid and ready are both high at a rising edge. At each ring
+port, a frame once offered stays unchanged, with valid high, until it moves.
 
 Pixel stream
 ------------
@@ -85,9 +86,9 @@ a taken pixel with ``pix_in_sof`` while its enable is set, and that pixel is
 its first. It stays active until its enable is cleared or a core reset. An
 active lane processes every taken pixel. Clearing the enable stops the lane
 at once. Pixels already taken finish normally, and later pixels are not
-processed. The exact pixel at which an enable write takes effect depends on
-the ring's timing, so a write and a pixel that meet within four ``clk``
-cycles may be ordered either way.
+processed. An enable write takes effect at one ``clk`` edge between the
+``ring_clk`` edge at which its request moves at ``ring_in`` and the one at
+which its response is first offered at ``ring_out``.
 
 A lane is idle when its enable is clear, it is not active, and none of its
 pixels is still in the pipeline. Only an idle lane carries out table accesses
@@ -196,6 +197,14 @@ unless the status is ok). A write response returns the written data. The
 station serves one request at a time and holds ``ring_in_ready`` low until
 the response has been handed to its output stage.
 
+Count the ``ring_clk`` edge at which a request moves at ``ring_in`` as edge 0.
+With ``ring_out_ready`` high, ``ring_out_valid`` is high for its response at
+edge 3 if the station answers the request itself. A request that crosses to a
+lane is answered by edge 8 with ``clk`` at 1,188 MHz (edge 6 in the usual
+case) and by edge 21 with ``clk`` at 100 MHz. The extra edges come from
+synchronizers that resolve late and from a lane whose acknowledge of the
+previous request has not yet been seen low.
+
 Registers
 ~~~~~~~~~
 
@@ -245,9 +254,11 @@ lane, region and word, with one valid bit per sub-word: if the tag differs
 from the staged one, the staging restarts with this sub-word alone. A write
 of the highest sub-word writes the whole word only if all lower sub-words are
 staged under its tag. After every write of a highest sub-word, whatever its
-answer, the staging is empty. So you write a word with its highest sub-word
-last, and a write to another word in between makes the word fail. Table
-contents survive both resets and are unknown at power-up.
+answer, the staging is empty. Reads, register writes, frames for other
+stations, and writes answered by check 1 or 2 under Answers leave the staging
+unchanged. So you write a word with its highest sub-word last, and a write to
+another word in between makes the word fail. Table contents survive both
+resets and are unknown at power-up.
 
 Answers
 ~~~~~~~
@@ -280,7 +291,8 @@ Resets
 Each reset input is asynchronous and is synchronized, both its assertion and
 its release, by two flip-flops in its own domain. Each must be held low for
 at least 40 ns. That covers four ``ring_clk`` cycles, so that the station
-always sees a core reset, and far more ``clk`` cycles than the core needs.
+always sees a core reset. ``clk`` may run at any frequency from 100 MHz up to
+1,188 MHz, so 40 ns also covers at least four ``clk`` cycles.
 While ``scan_mode`` is high the synchronizers are bypassed.
 
 Core reset (``rst_n``)
@@ -305,12 +317,14 @@ Ring reset (``ring_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The station enters reset at the second or third rising edge of ``ring_clk``
-after ``ring_rst_n`` falls. In reset ``ring_in_ready`` and ``ring_out_valid``
+after ``ring_rst_n`` falls and leaves it at the second or third after
+``ring_rst_n`` rises. In reset ``ring_in_ready`` and ``ring_out_valid``
 are low, every frame held in the station is dropped without an answer, and
 the staging is emptied. The core is not reset: a request already handed to a
 lane may or may not be carried out. After the reset the station takes no
-frame until it sees every lane's acknowledge low, which takes a few
-``ring_clk`` cycles.
+frame until it sees every lane's acknowledge low. ``ring_in_ready`` rises one
+or two ``ring_clk`` cycles after the station leaves reset with ``clk`` at
+1,188 MHz, and at most eight cycles after with ``clk`` at 100 MHz.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

@@ -206,9 +206,9 @@ Candidate unit
 
 For bin ``I[11:4]`` the level table gives each set's lower level and step,
 and the code table its lower and upper code. Residual, step and cost are
-defined in *Interface*, section "Candidates". Each lane has eight 12 x 12
-multipliers over S3 and S4, which are most of its area. The number of sets is
-the parameter ``NUM_SETS`` (6 to 8, default 8) and does not change the
+defined in *Interface*, section "Candidates". Each lane has one 12 x 12
+multiplier per set over S3 and S4, which are most of its area. The number of
+sets is the parameter ``NUM_SETS`` (6 to 8, default 6) and does not change the
 throughput.
 
 Dither and pattern units
