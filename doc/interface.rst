@@ -201,9 +201,9 @@ Count the ``ring_clk`` edge at which a request moves at ``ring_in`` as edge 0.
 With ``ring_out_ready`` high, ``ring_out_valid`` is high for its response at
 edge 3 if the station answers the request itself. A request that crosses to a
 lane is answered by edge 8 with ``clk`` at 1,188 MHz (edge 6 in the usual
-case) and by edge 21 with ``clk`` at 100 MHz. The extra edges come from
-synchronizers that resolve late and from a lane whose acknowledge of the
-previous request has not yet been seen low.
+case) and by edge 19 with ``clk`` at 100 MHz. The extra edges come from
+the slower ``clk``, from synchronizers that resolve late and from a lane whose
+acknowledge of the previous request has not yet been seen low.
 
 Registers
 ~~~~~~~~~
