@@ -31,7 +31,8 @@ Database            Contents
 ``6_repair.odb``    Repair on the extracted layout (``6_route.spef``), layout routed
                     again from the guides
 ``6_final.odb``     Filler in every gap, with ``6_final.def``, ``6_final.v`` and
-                    ``6_final.spef``, and ``6_final.gds`` streamed from the DEF
+                    ``6_final.spef``, and ``6_final.gds`` streamed from the DEF, with the
+                    boundary layer (235/0) drawn as the L
 =================== ============================================================
 
 The specification describes the clock tree and routing stages.
@@ -79,14 +80,16 @@ The scan growth is the width that each flop gains when it becomes an
 The height is rounded to whole rows of 0.27 um and the width to whole sites
 of 0.054 um, so the utilization lands within 0.2% of the target.
 
-The core is inset by 1.08 um (four rows) from the die on every side. Rails at
-the die edge lose their vias to the straps above, which leaves the edge rows
-unpowered, so the inset is needed. The ports sit in this margin.
+The core is inset by 1.08 um (four rows) from the die on every side, and the
+rows beside the notch stop the same 1.08 um short of its south and west edges.
+Rails at the die edge lose their vias to the straps above, which leaves the
+edge rows unpowered, so the inset is needed. A cell's rails also overhang its
+row by half their width (9 nm), so a row that ended at the notch would put
+supply metal inside it. The ports sit in this margin.
 
 The notch carries a hard placement blockage and an obstruction on every
-routing layer, and its rows are cut back to the notch's west edge. On M1 and
-M2 the obstruction starts 0.036 um above the notch edge, because the top row
-of the short leg shares its rail with that edge.
+routing layer. ``make check-outline`` holds every shape of the final DEF and
+GDS, and the abstract, to the L.
 
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power
 alone.
@@ -317,8 +320,8 @@ of these:
 - a lane that keeps less than 80% of its candidate cells inside its region
   after placement (the check also gives the centre of those cells and its
   distance to the nearest pin of the lane's code table)
-- a notch of the wrong size, with rows, or without an obstruction on every
-  routing layer
+- a notch of the wrong size, with rows in it or closer to it than the core's
+  inset from the die, or without an obstruction on every routing layer
 - an SRAM in the notch, outside the die, off the manufacturing grid, in
   another's halo, without a halo, or turned other than R0, MX, MY or R180
 - a port on the wrong edge or layer, or a supply port below M8

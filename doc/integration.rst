@@ -92,7 +92,9 @@ South, under the short leg    ``ring_*``, ``scan_*``                            
 
 No pins are placed on the north and east edges. The notch carries placement
 and routing blockages on every layer of the block, and is free for the
-formatter's buffer.
+formatter's buffer. No shape of the block, on any layer, lies outside the L.
+The rows stop 1.08 um short of the notch's edges, as they do at the die's
+edges, and the GDS draws its boundary layer (235/0) as the L.
 
 Power
 -----

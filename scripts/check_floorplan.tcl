@@ -124,13 +124,21 @@ foreach layer [$tech getLayers] {
 }
 set routing_layers [llength [lmap layer [$tech getLayers] {expr {[$layer getType] eq "ROUTING" ? $layer : [continue]}}]]
 result notch_obstructions [expr {$covered == $routing_layers}] "$covered of $routing_layers routing layers obstructed over the notch"
-set rows_in_notch 0
+
+# Hold the rows as far from the notch as the core is from the die's west edge
+set edge_margin [$die dx]
 foreach row [$block getRows] {
-  if {[overlaps [corners [$row getBBox]] $notch]} {
-    incr rows_in_notch
+  set edge_margin [expr {min($edge_margin, [[$row getBBox] xMin] - [$die xMin])}]
+}
+set near_notch [list [expr {$notch_x - $edge_margin}] [expr {$notch_y - $edge_margin}] $notch_right $notch_top]
+set rows_near_notch 0
+foreach row [$block getRows] {
+  if {[overlaps [corners [$row getBBox]] $near_notch]} {
+    incr rows_near_notch
   }
 }
-result notch_rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch"
+result notch_rows [expr {$rows_near_notch == 0}] \
+  [format "%d rows come closer than %.2f um, the core's inset from the die, to the notch" $rows_near_notch [expr {$edge_margin / double($dbu)}]]
 
 # Check utilization over the L at the floorplan
 set l_area [expr {([$die dx] * double([$die dy]) - ($notch_right - $notch_x) * double($notch_top - $notch_y)) / ($dbu * $dbu)}]
