@@ -61,7 +61,7 @@ pnr_cts_inputs := $(STAMP_DIR)/pnr_place.sha $(PNR_SCRIPTS)/cts.tcl scripts/cloc
 pnr_grt_inputs := $(STAMP_DIR)/pnr_cts.sha $(PNR_SCRIPTS)/grt.tcl
 pnr_route_inputs := $(STAMP_DIR)/pnr_grt.sha $(PNR_SCRIPTS)/route.tcl
 pnr_repair_inputs := $(STAMP_DIR)/pnr_route.sha $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/repair.tcl
-pnr_final_inputs := $(STAMP_DIR)/pnr_repair.sha $(PNR_SCRIPTS)/final.tcl scripts/loop_slack.tcl
+pnr_final_inputs := $(STAMP_DIR)/pnr_repair.sha $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/final_swap.tcl scripts/loop_slack.tcl
 pnr_gds_inputs := $(STAMP_DIR)/pnr_final.sha scripts/gds_outline.py
 pnr_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
 

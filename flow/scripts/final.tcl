@@ -53,5 +53,61 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PN
 puts [format "final: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps from extraction" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# Swap the data cells of late paths to SLVT
+# A flavor swap keeps the cell's footprint and pins, so the routed wires stay as they are. Flops
+# and the clock tree keep their Vt. Extraction has dropped the router's patches from this
+# session, so a second session applies the swaps to the database written above.
+set swap_margin 3.0
+set swap_rounds 4
+set swaps {}
+for {set round 1} {$round <= $swap_rounds && [sta::worst_slack_cmd max] * 1e12 < $swap_margin} {incr round} {
+  set before [llength $swaps]
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$swap_margin * 1e-12}]] {
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        break
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+        break
+      }
+      if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast] && [set twin [[ord::get_db] findMaster $fast]] ne "NULL"} {
+        $inst swapMaster $twin
+        lappend swaps [$inst getName] $fast
+      }
+    }
+  }
+  if {[llength $swaps] == $before} {
+    break
+  }
+}
+if {[llength $swaps]} {
+  set file [open $::env(PNR_DIR)/6_final_swaps.txt w]
+  foreach {name fast} $swaps {
+    puts $file "$name $fast"
+  }
+  close $file
+  if {[catch {exec env PNR_SWAPS=$::env(PNR_DIR)/6_final_swaps.txt openroad -exit -no_splash -threads 4 \
+      $script_dir/final_swap.tcl > $::env(PNR_DIR)/logs/6_final_swap.log 2>@1}]} {
+    puts "final: ERROR the swap session failed, see $::env(PNR_DIR)/logs/6_final_swap.log"
+    exit 1
+  }
+  puts [exec grep {^final_swap: } $::env(PNR_DIR)/logs/6_final_swap.log]
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/reports/6_final_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/reports/6_final_drv.rpt
+}
+puts [format "final: %d data cells of late paths swapped to SLVT; WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
+  [expr {[llength $swaps] / 2}] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+if {[sta::worst_slack_cmd min] < 0} {
+  puts "final: ERROR the swaps left a hold miss"
+  exit 1
+}
+
 source $script_dir/../../scripts/clock_report.tcl
 source $script_dir/../../scripts/loop_slack.tcl
