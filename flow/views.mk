@@ -133,6 +133,10 @@ check-utilization-fault: $(VIEWS_ODB) $(CHECK_SYNTH_ODB)
 	$(call views_fault_check,scripts/check_utilization.tcl,fault_check_utilization_notch,$(VIEWS_FAULT_NOTCH),found 0 placement blockages)
 	@echo "fault: check_utilization failed on both altered databases"
 
+# Final layout files beside the database
+OUTLINE_DIR = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
+OUTLINE_ARGS = --lef $(GDS_LEFS)
+
 # Abstract read-back
 # The abstract's outline and obstructions are held to the drawn shapes by check-outline, so its
 # fault target runs that check on the uncut abstract.
@@ -164,9 +168,6 @@ check-pin-order: $(VIEWS_ODB)
 # Drawn shapes against the L
 # The final DEF is read with every cell's LEF geometry, and the GDS with every cell's layout. The
 # abstract is compared with the L and with the drawn metal.
-OUTLINE_DIR = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
-OUTLINE_ARGS = --lef $(GDS_LEFS)
-
 define outline_check
 	@mkdir -p $(VIEWS_DIR)/logs
 	@status=0; $(PYTHON_EXE) scripts/check_outline.py $(1) $(OUTLINE_ARGS) > $(VIEWS_DIR)/logs/$(2).log 2>&1 || status=$$?; \
