@@ -9,7 +9,7 @@ second review of the reset and ring handling. Test names are testbench runs
 4c9593b, and so does the proof of the recurrence. The floorplan check and the
 placed timing are recorded in ``runs/`` (run 6). The clock tree, which covers
 R10, is recorded in run 8 (2,719 hold buffers in its trial, 5,707 in run 10's layout, 4,337 in run 14's, 4,369
-in run 19's and 4,340 in run 24's against the plan's 4,200), and the crossings check of sign-off, which covers S1, passed on run 10's
+in run 19's, 4,340 in run 24's and 4,504 in run 29's against the plan's 4,200), and the crossings check of sign-off, which covers S1, passed on run 10's
 final netlist.
 
 .. list-table::
@@ -112,8 +112,9 @@ final netlist.
        a buffer of its own on its lane tree's top net, clock wires are
        estimated on M5, and about 4,200 hold buffers are budgeted as their
        own line.
-     - runs 8, 10, 14, 19 and 24: 2,719 hold buffers in the clock tree trial, 5,707 in
-       run 10's routed layout, 4,337 in run 14's, 4,369 in run 19's and 4,340 in run 24's,
+     - runs 8, 10, 14, 19, 24 and 29: 2,719 hold buffers in the clock tree trial, 5,707 in
+       run 10's routed layout, 4,337 in run 14's, 4,369 in run 19's, 4,340 in run 24's and
+       4,504 in run 29's,
        after the scan chains were ordered by clock arrival; still over the budget, mostly on
        shift hops inside a leaf
    * - R11

@@ -276,15 +276,15 @@ by 61 ps after global routing. The stage therefore sets a clock latency of
 alone. In run 24 the gates' enable paths then met after the tree.
 
 The floorplan check measures the share of each lane's candidate cells inside
-its region after placement. On run 24 it gives:
+its region after placement. On run 29 it gives:
 
 ==== ================= ============== =====================================
 Lane Cells in region   Cells' centre  Distance to the code table's nearest
                                       pin
 ==== ================= ============== =====================================
-0    8,375 of 8,805    (29.3, 85.5)   11.5 um
-1    7,955 of 8,639    (91.2, 88.9)   14.2 um
-2    7,633 of 8,777    (151.3, 88.1)  14.4 um
+0    8,462 of 8,810    (29.2, 84.9)   11.4 um
+1    7,991 of 8,647    (90.8, 88.9)   13.8 um
+2    7,810 of 8,771    (151.3, 86.2)  14.1 um
 ==== ================= ============== =====================================
 
 The target is 80%. Run 19, placed without the blockages, kept only 30.4%

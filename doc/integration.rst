@@ -12,8 +12,10 @@ clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
-run 24 and the ECO revision's from run 25, which put the ECO on run 24's layout
-(``runs/``). Both revisions passed sign-off on those runs, and the pending list is empty.
+run 29, which passed sign-off (``runs/``). The ECO revision has not yet been
+built on run 29's layout. Release 1.1's revisions (runs 24 and 25) draw supply
+metal 9 nm inside the notch along its south edge, so take the base from run 29
+and wait for an ECO revision built on it.
 
 Clocks
 ------
@@ -27,9 +29,9 @@ Clock        Edge    ``func``          ``shift``    Notes
 
 The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
-insertion delay of each clock is in the Liberty views. In run 24 the mean
-arrival at the registers of ``clk`` was 375.7 ps at SS and 236.3 ps at FF,
-and that of ``ring_clk`` 141.6 ps and 85.1 ps. The ECO keeps the clock tree,
+insertion delay of each clock is in the Liberty views. In run 29 the mean
+arrival at the registers of ``clk`` was 382.6 ps at SS and 241.6 ps at FF,
+and that of ``ring_clk`` 129.1 ps and 74.9 ps. The ECO keeps the clock tree,
 so the ECO revision's arrivals differ only by the wires that it routed again.
 
 ============================== ============ ======================================================
@@ -108,8 +110,9 @@ corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
 0.3 mW while idle. Sign-off measured 59.87 mW at the sustained workload in
-run 24, of which 53.37 mW in the SRAMs, and a static drop of 1.84% per rail
-from the bump points that the specification describes.
+run 29, and a static drop of at most 1.84% per rail from the bump points that
+the specification describes. Run 24 measured the same total, 53.37 mW of it in
+the SRAMs.
 
 Scan
 ----

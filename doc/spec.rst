@@ -6,8 +6,8 @@ laser-projector DLP controller. It has three lanes, one per color, and each
 lane takes one 12-bit pixel per ``clk`` cycle and returns its 24-subfield bit
 pattern to the bit-plane formatter 14 cycles later. At 1,188 MHz a lane
 carries 1,188 Mpixel/s, against the 995 Mpixel/s of active 4K at 120 Hz. The
-block is built flat in ASAP7 with 18 SRAM macros and about 48,000 placed
-cells, on an L-shaped outline that leaves a notch for the formatter's
+block is built flat in ASAP7 with 18 SRAM macros and 58,162 placed cells
+(run 29), on an L-shaped outline that leaves a notch for the formatter's
 bit-plane buffer.
 
 What you can see at the ports and registers is defined in the document
@@ -528,8 +528,8 @@ The first synthesis at six sets, the fewest that the requirements allow,
 gave 51,247 cells, against about 37,500 in the table above, and the placed
 design holds more buffers than planned. The estimate of about 48,000 placed
 cells cannot be reached without dropping function, so the planned size is
-corrected to the measured figures of runs 14, 19 and 24 (58,013 placed cells in run 24,
-57,911 in run 19):
+corrected to the measured figures of runs 14, 19, 24 and 29 (58,162 placed cells in run
+29, 58,013 in run 24, 57,911 in run 19):
 
 =============================== ================== ======================
 Part                            First estimate     Corrected plan
@@ -538,9 +538,9 @@ Synthesized                     about 37,500       51,247
 Buffers of placement repair     in the clock tree  about 1,100
 Clock tree                      about 5,000 to     about 1,000
                                 8,000 with repair
-Hold buffers                    about 4,200        about 4,300
+Hold buffers                    about 4,200        about 4,300 to 4,500
 Buffers of routing repair                          about 900
-Placed                          about 48,000       about 58,000 (58,013)
+Placed                          about 48,000       about 58,000 (58,162)
 =============================== ================== ======================
 
 Sign-off counts 48,735 cells without buffers and ties in the layouts of runs 14 and 19,

@@ -40,6 +40,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 27  ECO on run 24, rounds; stopped      f23898a not timed  not timed n/a    n/a      195   not measured  Run 27: the held-wire ECO route in checked rounds, stopped
 28  clean build, base; release 1.1      6b4b521 +4.6       0.0       +10.9  0        0     7,783.8       Run 28: one clean build of both revisions for release 1.1
 28b clean build, ECO; release 1.1       6b4b521 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 28: one clean build of both revisions for release 1.1
+29  rows inset from notch; sign-off     73095bb +8.9       0.0       +10.9  0        0     7,803.1       Run 29: rows inset from the notch, and the layout held to the L
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -58,3 +59,4 @@ that layout (see its record).
 Run 27 wrote no layout. Its DRC column gives the markers on routed nets of its last rule
 check, after the second of its route rounds.
 Run 28's two rows are the base and the ECO revision of one build.
+Run 29 signed off the base only; its ECO part did not finish.

@@ -5,46 +5,56 @@ laser-projector DLP controller. Its three lanes, one per color, each take one
 12-bit pixel per cycle at 1,188 MHz and return a 24-subfield bit pattern to
 the bit-plane formatter 14 cycles later. Tables and settings load through a
 daisy-chained register ring on its own 100 MHz clock. The block is flat, in
-ASAP7, with 18 SRAM macros and 58,013 placed cells on an L-shaped outline
+ASAP7, with 18 SRAM macros and 58,162 placed cells on an L-shaped outline
 whose notch holds the formatter's buffer. It comes in two revisions: the base,
 and an ECO revision in which the switching penalty doubles when the previous
 pixel itself changed set.
 
 ![Routed layout of crm](runs/img/layout.png)
 
-The picture shows run 24's routed layout of the base, drawn by `flow/scripts/picture.tcl`
+The picture shows run 29's routed layout of the base, drawn by `flow/scripts/picture.tcl`
 (`make pnr-pictures`). SRAMs are grey-blue and the notch is dark grey. Lanes
 0, 1 and 2 are red, green and blue: named registers in a light shade,
 candidate and set-choice logic in a dark one. The ring station is purple,
 other cells orange, filler and taps are left out, and the candidate regions
-of the floorplan are pale yellow. The congestion map of run 24's global route
+of the floorplan are pale yellow. The congestion map of run 29's global route
 is `runs/img/congestion.png`.
 
+The rows beside the notch stop 1.08 um short of its south and west edges, as the core stops
+short of the die's edges, so that no shape of the block lies in the notch. In release 1.1 the
+short leg's top row ran under the notch, and its rail, the rail's vias and the rails of the
+cells placed in that row lay 9 nm inside the notch along about 102 um. Its GDS also drew the
+die's rectangle and the notch's placement blockage over the notch. `make check-outline` now
+holds every drawn shape of the final DEF and GDS, and the abstract, to the L, and fails on
+that floorplan (`runs/29-notch-inset.rst`).
+
+The base is signed off on the new floorplan. Run 29 (flow of commit 73095bb) gave SIGNOFF
+PASS with `signoff run signoff/crm.toml`: 29 checks passed (lock and record included; not applicable: frozen, antenna,
+rebuilt, levels, faults), with setup +8.9 ps at SS, hold +10.9 ps at FF, 59.87 mW and 1.84% of
+IR drop, and DRC, LVS and the routing checks clean. The final stage swapped 11 data cells of
+the core reset's distribution to SLVT, which took setup from -2.7 to +8.9 ps at SS on the
+flow's extraction. Every own check passes on that layout, the outline check included, and so
+does the floorplan check, with 96.0%, 92.4% and 89.0% of lanes 0, 1 and 2's candidate logic
+in their regions. The pending list is empty.
+
+The ECO revision has not yet been built on run 29's layout, so it has no sign-off on the new
+floorplan. Its figures in this README are run 25's, the ECO on run 24's layout, which is
+release 1.1's base and has the notch fault above. Run 25 gave SIGNOFF PASS with `signoff run
+signoff/crm_eco.toml --record`: 29 checks passed, 295 of the 300 allowed instances changed,
+setup +4.0 ps at SS and hold +5.8 ps at FF.
+
+Still open on run 29's base:
+
+- The ECO revision has to be built and signed off on it, and a release made of both.
+- It has 4,504 hold buffers, against the design review's budget of about 4,200 (4,340 in run
+  24).
+- The final stage needed SLVT swaps on the core reset's distribution into lane 1, whose
+  capture leaf arrives 61 ps before the reset synchronizer's. Setup at SS is +8.9 ps.
+- Run 29 took its first stages from a start that was stopped in placement, so it is not a
+  build from an empty folder.
+
 Release 1.1 holds both revisions as one `make signoff` built them from a clean checkout of
-commit 6b4b521 (run 28). That build gave run 24's base and run 25's ECO revision again,
-figure for figure, and both pass `signoff run --release` (section "Releases").
-
-The base is signed off. Run 24 (flow at commit 258b4f4) gave SIGNOFF PASS with
-`signoff run signoff/crm.toml --record`: 28 checks passed, with setup +4.6 ps at SS, hold
-+10.9 ps at FF, port register skew 38.6 ps at SS against 42.1 ps, clock pin slew 47.7 ps at
-TT, 59.87 mW and 1.84% of IR drop. Every own check passes on that layout (scan shift of the
-eight chains, four-state run, bench figures, SLVT share, utilization, pin order), and so
-does the floorplan check, with nothing open: lanes 0, 1 and 2 keep 95.1%, 92.1% and 87.0% of
-their candidate logic in their regions. Placement closes the short leg's open rows while global
-placement runs, which holds the regions, and clocks the lane gates early to match the tree.
-The pending list is empty. Run 19, the layout of release 1.0, also passed sign-off but kept
-only 30.4% and 5.9% of lanes 1 and 2 in their regions.
-
-The ECO revision is signed off too. Run 25 put the ECO on run 24's layout with the ECO
-stage of commit f647e80, and `signoff run signoff/crm_eco.toml --record` gave SIGNOFF PASS:
-29 checks passed, the frozen check found the clock tree, ports, pins, pin order and outline
-unchanged, and the changed instances are 295 of the 300 allowed (295 added, none moved or
-resized). Setup is +4.0 ps at SS and hold +5.8 ps at FF, and the set-choice loop, now four
-registers a lane, keeps +358.5 ps or more at SS. Every own check passes on the ECO layout as
-well. The ECO holds `lowest_s7` through bubbles, so that one compare per lane against that
-set decides the doubled penalty (see the specification, section "ECO revision"). Run 21,
-the same ECO on run 19's layout, also passed sign-off and is the ECO revision of release
-1.0.
+commit 6b4b521 (run 28), and both pass `signoff run --release` (section "Releases").
 
 The ECO stage still routes every net of the layout again, the clock tree's wires included,
 so the ECO revision's wires are new even where the change does not touch them (port register
@@ -83,6 +93,10 @@ those of runs 24 and 25 (`runs/28-release-1.1.rst`). Still open in release 1.1:
   to 6.9 ps later at SS than in the base, and the ring clock 0.4 ps later.
 - The ECO leaves 5 of its 300 instances and +5.8 ps of hold at FF on the history flop's scan
   hop in lane 0, little room for a second late change on this layout.
+- The short leg's top row runs under the notch, so M1 and M2 supply metal, its V1 vias and
+  the rails of the cells in that row lie 9 nm inside the notch, and the GDS draws the die's
+  rectangle and the notch's placement blockage over it. `make check-outline` fails on this
+  floorplan. Run 29 mends the base; no release holds the mended layout yet.
 - The base has 4,340 hold buffers, against the design review's budget of about 4,200.
 - The closest setup paths are the base's own: lane 2's table-port read (+4.0 ps in the ECO
   revision) and the core reset into lane 2's pattern unit.
@@ -115,31 +129,30 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +4.6 ps at SS, +176.8 ps at TT, +232.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Hold | met at SS and FF, 10 ps uncertainty | +19.6 ps at SS, +15.5 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Scan shift | 100 MHz | setup +221.9 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Port register skew | within 5% of the period of the mean | 38.6 ps at SS, 34.8 ps at TT, 32.8 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Clock pin slew at TT | at most 60 ps | 47.7 ps | 46.8 ps | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +8.9 ps at SS, +160.8 ps at TT, +214.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +16.3 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Scan shift | 100 MHz | setup +210.4 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Port register skew | within 5% of the period of the mean | clocks check passed; the final stage's clock report gives -20.0 to +18.6 ps at SS and -24.9 to +17.4 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Clock pin slew at TT | at most 60 ps | clocks check passed | 46.8 ps | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
-| Recurrence setup slack | at least 150 ps kept in the base | +392.0, +369.2, +371.0 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| SLVT cells | at most 25% | 7.3% of 58,013 cells | 7.4% of 58,252 cells | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Static IR drop | at most 2% per rail | 1.84% (12.86 mV) at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 95.1%, 92.1%, 87.0% in lanes 0, 1, 2 | same placement, ECO cells beside the state flops | base run 24, floorplan check of 258b4f4; ECO run 25, f647e80, and run 28, 6b4b521 |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2) | 58,272.6 um2 | same outline, pins and pin order (frozen check) | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
-| Placed cells | about 48,000, corrected to about 58,000 | 58,013, 4,340 hold buffers | 58,252; 51,838 synthesized | base run 24, 258b4f4, and run 28, 6b4b521; ECO run 25, f647e80, and run 28 |
+| Recurrence setup slack | at least 150 ps kept in the base | +325.9, +330.5, +294.5 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| SLVT cells | at most 25% | 7.6% of 58,162 cells | 7.4% of 58,252 cells | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Static IR drop | at most 2% per rail | 1.84% (12.9 mV) on VDD, 1.36% on VSS, at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 96.0%, 92.4%, 89.0% in lanes 0, 1, 2 | 95.1%, 92.1%, 87.0% (run 24's placement), ECO cells beside the state flops | base run 29, floorplan check of 73095bb; ECO run 25, f647e80, and run 28, 6b4b521 |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2), every shape inside the L | 58,272.6 um2; outline check passed | same outline, pins and pin order (frozen check); run 24's layout has supply metal 9 nm inside the notch | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Placed cells | about 48,000, corrected to about 58,000 | 58,162, 4,504 hold buffers | 58,252; 51,838 synthesized | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80, and run 28, 6b4b521 |
 
-The base's figures are sign-off's on run 24 (flow of commit 258b4f4), and the ECO
-revision's on run 25 (ECO stage of commit f647e80 on run 24's layout), with the own checks on
-the same layouts. Run 28, the clean build of commit 6b4b521 for release 1.1, gave each of
-them again. For the base, each of sign-off's 91 figures but the RTL simulation's time, and
-the text of each of its 258 check items but for file paths, equals run 24's. For the ECO
-revision, the recorded figures, the slack at each corner, skew, slew and IR drop equal run
-25's.
+The base's figures are sign-off's on run 29 (flow of commit 73095bb), with the own checks on
+the same layout. The slack at TT and in mode shift is read from sign-off's timing reports of
+that run, and the port register skew from the final stage's clock report, since that run was
+not made with `--record`. The ECO revision's figures are sign-off's on run 25 (ECO stage of
+commit f647e80 on run 24's layout), which run 28, the clean build of commit 6b4b521 for
+release 1.1, gave again. Run 24's base figures are in that run's record.
 
 The ECO is larger than the requirements' estimate of one history flop per lane and about
 40 to 90 gates in all. It adds two flops per lane and 289 gates, 295 instances in all. The
@@ -193,7 +206,8 @@ checkout: the base to GDS and its hand-off views, then the ECO revision on the
 base's final database, with its own views. It runs `signoff run` on
 `signoff/crm.toml` and `signoff/crm_eco.toml` and every own check on both
 layouts, and fails if any of them failed. It took 246 minutes on 8
-threads. Each step can also be run alone:
+threads in run 28. In run 29 the base's part alone took about five and a half hours on a
+machine whose router ran at about half run 28's speed. Each step can also be run alone:
 
 | Command | What it does |
 |---|---|
