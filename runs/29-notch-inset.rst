@@ -1,13 +1,14 @@
 Run 29: rows inset from the notch, and the layout held to the L
 ================================================================
 
-Run 29 is one ``make signoff`` of commit 38a5fca at the Makefile's pinned thread counts. It
-built the base to GDS and its views, ran ``signoff run signoff/crm.toml`` and every own check
-on it, then built the ECO revision on the base's final database and did the same with
-``signoff/crm_eco.toml``. ``build/`` was linked to a new folder under ``/var/cache``. A first
-start of commit 1353fe7 was stopped in placement to add the stream fix below, and this run
-took that start's synthesis, floorplan, macro, grid, pin and scan stages, whose inputs are
-the same in both commits.
+Run 29 is the base's build by ``make signoff`` at the Makefile's pinned thread counts, with
+``build/`` linked to a new folder under ``/var/cache``. A first start of commit 1353fe7 was
+stopped in placement to add the stream fix below. ``make signoff`` of commit 38a5fca then took
+that start's synthesis, floorplan, macro, grid, pin and scan stages, whose inputs are the
+same, and ran to the final stage, which read -2.7 ps of setup. That run was stopped, and
+``make signoff`` of commit 73095bb, which adds the final stage's swaps, went on from the
+repaired database: the final stage, GDS, views, ``signoff run signoff/crm.toml`` and every own
+check. The run then went on to the ECO revision, which did not finish.
 
 Cause
 -----
@@ -101,11 +102,12 @@ final stage's first extraction then read::
     final: WNS -2.7 ps, TNS -19.6 ps, hold WNS 11.0 ps, hold TNS 0.0 ps from extraction
 
 The ten late endpoints were lane 1's control registers, reached from the core reset
-synchronizer through the placement repair's buffer tree (``place3839`` to ``fanout10075``,
-eleven LVT buffers and an ``OA211x2``), whose capture leaf arrives 61 ps before the launch
-register's. That run was stopped before its views. The final stage now swaps the data cells of every path
-under +3 ps to their SLVT twins, since a flavor keeps the footprint and pins and the routed
-wires stay valid, and writes them in a second session (``flow/scripts/final_swap.tcl``).
+synchronizer through two ``NAND2x1`` gates and the placement repair's buffer tree
+(``place3839`` to ``fanout10075``, ten buffers of which nine LVT), and their capture leaf
+arrives 61 ps before the launch register's. That run was stopped in its views. The final
+stage now swaps the data cells of every path under +3 ps to their SLVT twins, since a flavor
+keeps the footprint and pins and the routed wires stay valid, and writes them in a second
+session (``flow/scripts/final_swap.tcl``).
 
 ::
 

@@ -22,7 +22,7 @@ is `runs/img/congestion.png`.
 
 The rows beside the notch stop 1.08 um short of its south and west edges, as the core stops
 short of the die's edges, so that no shape of the block lies in the notch. In release 1.1 the
-short leg's top row ran under the notch, and its rail, the rail's vias and the rails of the
+short leg's top row ended exactly at the notch's south edge, and its top rail, the rail's vias and the rails of the
 cells placed in that row lay 9 nm inside the notch along about 102 um. Its GDS also drew the
 die's rectangle and the notch's placement blockage over the notch. `make check-outline` now
 holds every drawn shape of the final DEF and GDS, and the abstract, to the L, and fails on
@@ -93,8 +93,8 @@ those of runs 24 and 25 (`runs/28-release-1.1.rst`). Still open in release 1.1:
   to 6.9 ps later at SS than in the base, and the ring clock 0.4 ps later.
 - The ECO leaves 5 of its 300 instances and +5.8 ps of hold at FF on the history flop's scan
   hop in lane 0, little room for a second late change on this layout.
-- The short leg's top row runs under the notch, so M1 and M2 supply metal, its V1 vias and
-  the rails of the cells in that row lie 9 nm inside the notch, and the GDS draws the die's
+- The short leg's top row ends exactly at the notch's south edge, so its M1 and M2 rail, the
+  rail's V1 vias and the rails of the cells in that row lie 9 nm inside the notch, and the GDS draws the die's
   rectangle and the notch's placement blockage over it. `make check-outline` fails on this
   floorplan. Run 29 mends the base; no release holds the mended layout yet.
 - The base has 4,340 hold buffers, against the design review's budget of about 4,200.
