@@ -142,8 +142,14 @@ Sign-off and own checks
     check_outline: PASS the abstract's OVERLAP outline is the L
     check_outline: PASS 0 abstract shapes lie outside the L
     check_outline: PASS drawn metal shapes that the abstract's obstructions and pins do not cover: none
+    scan_shift: PASS, 8 chains shift with the lengths, inversions and flop order of build/pnr/5_scan_chains.txt
+    four_state: PASS, no control output unknown after the resets
+    bench_figures: peak throughput 1188.1 Mpixel/s (1188.1 from the counts), at least 1188 needed
+    bench_figures: latency 14 cycles, at most 344 (one line plus 24)
     check_vt: PASS SLVT is 7.6% of the cells, at most 25%
     check_utilization: PASS 52.0% over the L at synthesis, target 52% +- 1, notch empty
+    check-pin-order: build/pnr/6_final.odb has the pin order of doc/pin_order.rst
+    signoff: base, all checks passed
 
 The sign-off run took 41 minutes, 2,467 s of it in DRC. LVS and DRC read the GDS with its
 boundary drawn as the L. The worst setup and hold paths at SS and FF are in
