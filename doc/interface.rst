@@ -14,7 +14,7 @@ Ports
 ==================== === ===== ============ ==============================================
 Port                 Dir Width Clock        Function
 ==================== === ===== ============ ==============================================
-``clk``              in  1                  Core clock, 100 to 1,188 MHz
+``clk``              in  1                  Core clock, 200 to 1,188 MHz
 ``rst_n``            in  1     async        Core reset, active low
 ``pix_in_valid``     in  1     ``clk``      A pixel for all three lanes
 ``pix_in_sof``       in  1     ``clk``      First pixel of a field
@@ -201,7 +201,7 @@ Count the ``ring_clk`` edge at which a request moves at ``ring_in`` as edge 0.
 With ``ring_out_ready`` high, ``ring_out_valid`` is high for its response at
 edge 3 if the station answers the request itself. A request that crosses to a
 lane is answered by edge 8 with ``clk`` at 1,188 MHz (edge 6 in the usual
-case) and by edge 19 with ``clk`` at 100 MHz. The extra edges come from
+case) and by edge 13 with ``clk`` at 200 MHz. The extra edges come from
 the slower ``clk``, from synchronizers that resolve late and from a lane whose
 acknowledge of the previous request has not yet been seen low.
 
@@ -291,8 +291,8 @@ Resets
 Each reset input is asynchronous and is synchronized, both its assertion and
 its release, by two flip-flops in its own domain. Each must be held low for
 at least 40 ns. That covers four ``ring_clk`` cycles, so that the station
-always sees a core reset. ``clk`` may run at any frequency from 100 MHz up to
-1,188 MHz, so 40 ns also covers at least four ``clk`` cycles.
+always sees a core reset. ``clk`` may run at any frequency from 200 MHz up to
+1,188 MHz, so 40 ns also covers at least eight ``clk`` cycles.
 While ``scan_mode`` is high the synchronizers are bypassed.
 
 Core reset (``rst_n``)
@@ -324,7 +324,7 @@ the staging is emptied. The core is not reset: a request already handed to a
 lane may or may not be carried out. After the reset the station takes no
 frame until it sees every lane's acknowledge low. ``ring_in_ready`` rises one
 or two ``ring_clk`` cycles after the station leaves reset with ``clk`` at
-1,188 MHz, and at most eight cycles after with ``clk`` at 100 MHz.
+1,188 MHz, and at most five cycles after with ``clk`` at 200 MHz.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
