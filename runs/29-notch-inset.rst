@@ -160,6 +160,18 @@ the worst setup slack is +160.8 ps and hold +16.3 ps, and mode ``shift`` keeps +
 setup at SS. The mutants check passed with the known survivors 10, 15, 20, 32, 98 and 105
 (specification, section "Mutants").
 
+The same layout was signed off again with ``signoff run signoff/crm.toml --record -j 4``
+at commit c36694a, which wrote these figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS crm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    port_skew/func/SS/clk  0.020239 ns (at most 0.042085), mean 0.3828; 0 of 221 port registers over
+    port_skew/func/TT/clk  0.022827 ns (at most 0.042085), mean 0.2925; 0 of 221 port registers over
+    port_skew/func/FF/clk  0.025001 ns (at most 0.042085), mean 0.2418; 0 of 221 port registers over
+    slew/func/TT           32.492 ps (at most 60), u_ring_station.u_sync_acknowledge.stage1[2]$_DFF_P_/CLK
+
+Its figures equal those above, and the mutants check kept the same survivors. That run took
+60 minutes on four cores, 3,546 s of it in DRC, beside the ECO stage's route.
+
 ``make check-outline-fault`` and ``make views-lef-fault`` ran on this layout. The first
 added M1 and M2 VSS rails centred on the notch's south edge and the check failed with 2 of
 10,046,779 DEF shapes outside the L and both layers uncovered by the abstract. The second

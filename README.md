@@ -133,8 +133,8 @@ for hold. Each run has a record under `runs/`, listed in its index.
 | Hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +16.3 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Scan shift | 100 MHz | setup +210.4 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Port register skew | within 5% of the period of the mean | clocks check passed; the final stage's clock report gives -20.0 to +18.6 ps at SS and -24.9 to +17.4 ps at FF against 42.1 ps | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Clock pin slew at TT | at most 60 ps | clocks check passed | 46.8 ps | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Port register skew | within 5% of the period of the mean | 20.2 ps at SS, 22.8 ps at TT, 25.0 ps at FF | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Clock pin slew at TT | at most 60 ps | 32.5 ps | 46.8 ps | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
@@ -148,9 +148,9 @@ for hold. Each run has a record under `runs/`, listed in its index.
 | ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80, and run 28, 6b4b521 |
 
 The base's figures are sign-off's on run 29 (flow of commit 73095bb), with the own checks on
-the same layout. The slack at TT and in mode shift is read from sign-off's timing reports of
-that run, and the port register skew from the final stage's clock report, since that run was
-not made with `--record`. The ECO revision's figures are sign-off's on run 25 (ECO stage of
+the same layout. Its slack at TT and in mode shift, port register skew and clock pin slew are
+from a second sign-off of that layout with `--record` at commit c36694a, which gave the same
+figures and wrote them to `runs/signoff.csv`. The ECO revision's figures are sign-off's on run 25 (ECO stage of
 commit f647e80 on run 24's layout), which run 28, the clean build of commit 6b4b521 for
 release 1.1, gave again. Run 24's base figures are in that run's record.
 
