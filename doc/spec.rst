@@ -1091,10 +1091,11 @@ patched netlist. The stage takes out the fill and copies the fan-in cones of
 the new and changed registers from the netlist, reusing every gate of the
 base with the same function of the same nets, and sweeps the gates that then
 drive nothing. The two new flops of each lane take the state flops' scan
-master and join the lane's gated tree: ``h`` on the leaf of the state flop
-nearest the state flops' centre, and ``stay2_s7``, which ends the compare, on
-the leaf within 25 um whose clock arrives latest on the base's extraction.
-Both go into the scan chain right after that state flop.
+master and join the leaf of the state flop nearest the state flops' centre.
+Both go into the scan chain right after that state flop, ``h`` first. The
+scan hop from ``h`` to ``stay2_s7`` has no gate, so the two flops must share
+a leaf. A later leaf for ``stay2_s7``, which ends the compare, would give its
+setup path more time but breaks hold on that hop.
 
 The new cells are pulled ten times toward the cells on their nets. The cells
 of the next value of ``state`` and ``h`` and the history flop then go back

@@ -137,35 +137,11 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Give the leaf of the anchor's gated tree within reach whose clock arrives latest
-# The reach counts from the centre of the lane's state flops, around which the new cells go.
-set leaf_reach 25.0
-proc latest_leaf {anchor_net lane} {
-  global leaf_times centres leaf_reach block
-  regexp {^clknet_leaf_[0-9]+_(.*)$} [$anchor_net getName] -> tree
-  lassign [dict get $centres $lane] centre_x centre_y
-  set best $anchor_net
-  set best_time [lindex [dict get $leaf_times [$anchor_net getName]] 0]
-  dict for {leaf times} $leaf_times {
-    lassign $times slow fast x y
-    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} $leaf -> other_tree] || $other_tree ne $tree} {
-      continue
-    }
-    if {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0 > $leaf_reach} {
-      continue
-    }
-    if {$slow > $best_time} {
-      set best [$block findNet $leaf]
-      set best_time $slow
-    }
-  }
-  return [list $best $best_time]
-}
-
-# Create the new registers as scan flops on leaves of the nearest state flop's gated tree
-# They take the state flops' own master, so that they match the base's scan flops. The stay
-# flop ends the compare, the longest path of the ECO, so it takes the leaf within reach whose
-# clock arrives latest. The history flop stays on the leaf of the nearest state flop.
+# Create the new registers as scan flops on the leaf of the nearest state flop
+# They take the state flops' own master, so that they match the base's scan flops. Both new
+# flops share the state flop's leaf, because the scan hop from the history flop to the stay
+# flop has no gate and cannot absorb a later capture clock. On run 29's layout, stay flops on
+# leaves 50 and 14 ps later at SS missed hold on that hop by 40 and 12 ps at FF.
 set new_flops {}
 foreach lane $lanes {
   set anchor [nearest_state_flop $lane]
@@ -178,12 +154,8 @@ foreach lane $lanes {
       exit 1
     }
     set master [$anchor getMaster]
-    if {[regexp {\.stay2_s7} $cell]} {
-      lassign [latest_leaf $anchor_net $lane] clock_net clock_time
-    } else {
-      set clock_net $anchor_net
-      set clock_time [lindex [dict get $leaf_times [$anchor_net getName]] 0]
-    }
+    set clock_net $anchor_net
+    set clock_time [lindex [dict get $leaf_times [$anchor_net getName]] 0]
     set flop [odb::dbInst_create $block $master $name]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $enable_net

@@ -78,8 +78,8 @@ proc design_slack {delay} {
 # check below zero, or below where it stood, is undone. Each swap of a base cell counts as a
 # resized instance, so the budget is what the change limit leaves.
 # The base's flops and the clock gates keep their flavor. A new flop may go one flavor
-# slower for hold, because the stay flop sits on a later leaf than the history flop, and on
-# run 24's layout the scan hop between them, with no gate on it, missed hold by 2.9 ps.
+# slower for hold, because the scan hop from the history flop to the stay flop has no gate
+# on it (on run 24's layout it missed hold by 2.9 ps).
 proc mend_by_flavor {delay budget} {
   set other [expr {$delay eq "max" ? "min" : "max"}]
   set step [expr {$delay eq "max" ? 1 : -1}]
