@@ -127,6 +127,75 @@ proc mend_by_flavor {delay budget} {
   return $swaps
 }
 
+# Give the drivers of the pins over their slew limit
+proc slew_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "eco: ERROR slew violator $name is no pin"
+      exit 1
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Mend slew misses by taking their drivers one flavor faster
+# Sign-off holds every pin to the slew limit of the SDC. A gate of the base that the ECO
+# reuses can drive many more loads than it did there (on run 29's layout an INVx1 after
+# lowest_s7[2] fed 26 select inputs of lane 2 at 327.6 ps against 320 ps). A faster flavor
+# keeps the footprint, so the wires stand. A swap that takes setup or hold below zero, or
+# below where it stood, is undone.
+proc mend_slew {budget} {
+  global block
+  set swaps 0
+  set tried {}
+  while {$swaps < $budget && [sta::max_slew_violation_count] > 0} {
+    set count_before [sta::max_slew_violation_count]
+    set setup_before [expr {min(0.0, [design_slack max])}]
+    set hold_before [expr {min(0.0, [design_slack min])}]
+    set best ""
+    foreach name [slew_drivers] {
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set faster [flavor_step [[$inst getMaster] getName] 1]
+      if {$faster ne ""} {
+        set best $inst
+        set best_master $faster
+        break
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    dict set tried [$best getName] 1
+    set old_master [$best getMaster]
+    $best swapMaster $best_master
+    if {[sta::max_slew_violation_count] >= $count_before || [design_slack max] < $setup_before
+        || [design_slack min] < $hold_before} {
+      $best swapMaster $old_master
+      continue
+    }
+    incr swaps
+    dict set ::mended [$best getName] 1
+    puts [format "eco: %s to %s, slew violations %d to %d" [$best getName] [$best_master getName] \
+      $count_before [sta::max_slew_violation_count]]
+  }
+  return $swaps
+}
+
 # Swap the copied gates with less setup slack than a margin to SLVT and give their count
 # A new gate's flavor costs nothing under the change limit. Gates with more slack keep their
 # Vt, because a faster gate only costs them hold.
@@ -177,10 +246,11 @@ puts [format "eco: design setup %+.1f ps, hold %+.1f ps, %d instances left under
   [design_slack max] [design_slack min] $budget]
 set swaps [mend_by_flavor max $budget]
 incr swaps [mend_by_flavor min [expr {$budget - $swaps}]]
+incr swaps [mend_slew [expr {$budget - $swaps}]]
 set setup_slack [eco_slack max]
 set hold_slack [eco_slack min]
-puts [format "eco: %d flavor swaps, design setup %+.1f ps, hold %+.1f ps; ECO flops setup %+.1f ps, hold %+.1f ps" \
-  $swaps [design_slack max] [design_slack min] $setup_slack $hold_slack]
+puts [format "eco: %d flavor swaps, design setup %+.1f ps, hold %+.1f ps; ECO flops setup %+.1f ps, hold %+.1f ps; %d slew violations" \
+  $swaps [design_slack max] [design_slack min] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 
 # Count the changes against the base
 # A flavor swap of a copied gate or a new flop stays an added cell, and one of a base cell is
@@ -203,7 +273,7 @@ if {$changes > $change_limit} {
   puts "eco: ERROR $changes changed instances, over the limit of $change_limit"
   exit 1
 }
-if {[design_slack max] < 0 || [design_slack min] < 0} {
+if {[design_slack max] < 0 || [design_slack min] < 0 || [sta::max_slew_violation_count] > 0} {
   puts "eco: ERROR the design still misses after the swaps, and only a second route could repair it"
   write_db $eco_dir/6_eco_missed.odb
   exit 1
