@@ -12,10 +12,10 @@ clock tree and port timing. Use either one in the same place.
 
 For each revision you receive GDS, LEF, Liberty, the netlist, SPEF and the
 SDC, all built by the project's Makefile. The base's figures below come from
-run 29, which passed sign-off (``runs/``). The ECO revision has not yet been
-built on run 29's layout. Release 1.1's revisions (runs 24 and 25) draw supply
-metal 9 nm inside the notch along its south edge, so take the base from run 29
-and wait for an ECO revision built on it.
+run 29 and the ECO revision's from run 31, the ECO on run 29's layout. Both
+passed sign-off (``runs/``). Release 1.1's revisions (runs 24 and 25) draw
+supply metal 9 nm inside the notch along its south edge, so take both
+revisions from runs 29 and 31.
 
 Clocks
 ------
@@ -31,8 +31,11 @@ The two clocks have no phase relation, and you need not balance them. The
 block times its ports from the mean clock arrival at its port registers. The
 insertion delay of each clock is in the Liberty views. In run 29 the mean
 arrival at the registers of ``clk`` was 382.6 ps at SS and 241.6 ps at FF,
-and that of ``ring_clk`` 129.1 ps and 74.9 ps. The ECO keeps the clock tree,
-so the ECO revision's arrivals differ only by the wires that it routed again.
+and that of ``ring_clk`` 129.1 ps and 74.9 ps. The ECO keeps the clock tree's
+cells and routes its wires again. In run 31 the mean arrival at the same
+registers was 383.1 ps and 242.0 ps for ``clk`` and 128.8 ps and 74.7 ps for
+``ring_clk``, and no register of a leaf that gained no flop moved more than
+4.1 ps (``make eco-arrivals``).
 
 ============================== ============ ======================================================
 Ports                          Budget       Meaning for the neighbour
@@ -110,7 +113,8 @@ corner, and it covers the drop inside the block from its M9 pins. The chip
 grid's drop to those pins adds to it and must be budgeted by you at the chip
 level. In the block's analysis every SRAM counts 2.5 mW while accessed and
 0.3 mW while idle. Sign-off measured 59.87 mW at the sustained workload in
-run 29, and a static drop of at most 1.84% per rail from the bump points that
+run 29 (59.89 mW for the ECO revision in run 31), and a static drop of at
+most 1.84% per rail in both, from the bump points that
 the specification describes. Run 24 measured the same total, 53.37 mW of it in
 the SRAMs.
 

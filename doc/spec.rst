@@ -1037,7 +1037,9 @@ Limit                                                       300
 ================================================ ========== ============
 
 The kit-cell form fits the limit with 2 instances to spare. On run 24's layout the edit
-added 295 (96 or 97 cells a lane and no far-input buffer) and left 5 (runs 25 and 26). A flavor swap
+added 295 (96 or 97 cells a lane and no far-input buffer) and left 5 (runs 25 and 26), and
+on run 29's layout it added 295 as well, and the mend's slew swap of one base cell took the
+count to 296 (run 31). A flavor swap
 of a new flop, which the mend can make for hold, counts as nothing either. Legalization
 moves only new cells, so it adds nothing to the count, and a change of a new
 cell's Vt or size costs nothing either. A register that drives a new input
@@ -1134,9 +1136,14 @@ that extraction alone (``eco/eco_mend.tcl``). There, copied gates on paths
 with less than 50 ps of setup slack go to SLVT, and misses of the whole
 design are mended by taking the slowest stage of the worst setup path one
 flavor faster, or the fastest stage of the worst hold path one flavor slower,
-one cell at a time, within what the change limit leaves. A flavor swap keeps
-the footprint and the pins, so it needs no new route. The stage stops with an
-error when the count passes 300 or a miss remains. ``eco/eco_final.tcl`` then
+one cell at a time, within what the change limit leaves. The driver of each
+pin over the SDC's slew limit then goes one flavor faster, where that lowers
+the count of slew misses and leaves setup and hold no worse. A gate of the
+base that the ECO reuses can drive many more loads than it did in the base
+(on run 29's layout an inverter after lane 2's ``lowest_s7[2]`` drove 26
+select inputs, runs 30 and 31). A flavor swap keeps the footprint and the
+pins, so it needs no new route. The stage stops with an error when the count
+passes 300 or a setup, hold or slew miss remains. ``eco/eco_final.tcl`` then
 fills the rows, writes the database, DEF and netlist, extracts the layout
 again and reports timing, the clock tree and the set-choice loop.
 

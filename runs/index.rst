@@ -41,6 +41,8 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 28  clean build, base; release 1.1      6b4b521 +4.6       0.0       +10.9  0        0     7,783.8       Run 28: one clean build of both revisions for release 1.1
 28b clean build, ECO; release 1.1       6b4b521 +4.0       0.0       +5.8   n/a      0     7,822.1       Run 28: one clean build of both revisions for release 1.1
 29  rows inset from notch; sign-off     73095bb +8.9       0.0       +10.9  0        0     7,803.1       Run 29: rows inset from the notch, and the layout held to the L
+30  ECO on run 29; hold miss, stopped   c36694a +11.4      0.0       -39.7  n/a      0     not measured  Runs 30 and 31: the ECO on run 29's layout
+31  ECO on run 29; sign-off             816c3ae +6.9       0.0       +7.7   n/a      0     7,841.4       Runs 30 and 31: the ECO on run 29's layout
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -60,3 +62,6 @@ Run 27 wrote no layout. Its DRC column gives the markers on routed nets of its l
 check, after the second of its route rounds.
 Run 28's two rows are the base and the ECO revision of one build.
 Run 29 signed off the base only; its ECO part did not finish.
+Run 30's WNS and hold are the ECO stage's own, from its extraction before the mend, which
+failed; no sign-off ran on it. Run 31's edit and route ran at commit 928ddb0 and its mend and
+everything after it with the scripts of commit 816c3ae.

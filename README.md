@@ -18,7 +18,8 @@ The picture shows run 29's routed layout of the base, drawn by `flow/scripts/pic
 candidate and set-choice logic in a dark one. The ring station is purple,
 other cells orange, filler and taps are left out, and the candidate regions
 of the floorplan are pale yellow. The congestion map of run 29's global route
-is `runs/img/congestion.png`.
+is `runs/img/congestion.png`, and the ECO revision's routed layout of run 31 is
+`runs/img/run31_eco_layout.png`.
 
 The rows beside the notch stop 1.08 um short of its south and west edges, as the core stops
 short of the die's edges, so that no shape of the block lies in the notch. In release 1.1 the
@@ -37,21 +38,34 @@ flow's extraction. Every own check passes on that layout, the outline check incl
 does the floorplan check, with 96.0%, 92.4% and 89.0% of lanes 0, 1 and 2's candidate logic
 in their regions. The pending list is empty.
 
-The ECO revision has not yet been built on run 29's layout, so it has no sign-off on the new
-floorplan. Its figures in this README are run 25's, the ECO on run 24's layout, which is
-release 1.1's base and has the notch fault above. Run 25 gave SIGNOFF PASS with `signoff run
-signoff/crm_eco.toml --record`: 29 checks passed, 295 of the 300 allowed instances changed,
-setup +4.0 ps at SS and hold +5.8 ps at FF.
+The ECO revision is signed off on run 29's layout. Run 31 (ECO stage of commit 928ddb0, with
+the mend of commit 816c3ae) gave SIGNOFF PASS with `signoff run signoff/crm_eco.toml`: 30
+checks passed (lock, frozen and record included; not applicable: antenna, rebuilt, levels,
+faults), with 296 of the 300 allowed instances changed, setup +6.9 ps at SS, hold +7.7 ps at
+FF, 59.89 mW and 1.84% of IR drop, and DRC, LVS and the routing checks clean. The frozen check
+found no change of ports, clock tree, pins, pin order or outline against run 29. Every own
+check passes on that layout, the outline check and the comparison of clock arrivals with the
+base included (`runs/30-eco-on-run-29.rst`). Run 30, the first ECO on this layout, hung the
+stay flop on a later leaf than the history flop and missed hold by 39.7 ps on the scan hop
+between them, and the first sign-off of run 31 failed on 27 pins over the slew limit at SS
+(327.6 ps against 320 ps), both mended as that record says.
 
-Still open on run 29's base:
+Still open on runs 29 and 31:
 
-- The ECO revision has to be built and signed off on it, and a release made of both.
-- It has 4,504 hold buffers, against the design review's budget of about 4,200 (4,340 in run
-  24).
-- The final stage needed SLVT swaps on the core reset's distribution into lane 1, whose
-  capture leaf arrives 61 ps before the reset synchronizer's. Setup at SS is +8.9 ps.
-- Run 29 took its first stages from a start that was stopped in placement, so it is not a
-  build from an empty folder.
+- No release holds them yet: one `make signoff` of one commit from an empty folder has not
+  built both. Run 29 took its first stages from a start that was stopped in placement, and
+  run 31's mend ran alone on the routed database of a stage whose mend script was older.
+- The base has 4,504 hold buffers and the ECO revision 4,503, against the design review's
+  budget of about 4,200 (4,340 in run 24).
+- The base's final stage needed SLVT swaps on the core reset's distribution into lane 1,
+  whose capture leaf arrives 61 ps before the reset synchronizer's. Setup at SS is +8.9 ps
+  in the base, into lane 1's line buffer, and +6.9 ps in the ECO revision, on lane 1's
+  table-port read.
+- The ECO leaves 4 of its 300 instances, little room for a second late change on this
+  layout. Hold at FF is +7.7 ps, on lane 0's `valid_stage[6]` into `lowest_s7[0]`, and the
+  worst slew at SS is 318.4 ps against 320 ps, on a select input of lane 2's set choice.
+- The ECO stage's make targets follow file dates, not content stamps as the base's stages
+  do, so a new checkout of an unchanged tree runs the ECO's edit and route again.
 
 Release 1.1 holds both revisions as one `make signoff` built them from a clean checkout of
 commit 6b4b521 (run 28), and both pass `signoff run --release` (section "Releases").
@@ -129,30 +143,32 @@ for hold. Each run has a record under `runs/`, listed in its index.
 
 | Target | Specification | Base | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +8.9 ps at SS, +160.8 ps at TT, +214.5 ps at FF | +4.0 ps at SS, +175.4 ps at TT, +230.0 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +16.3 ps at TT, +10.9 ps at FF | +21.3 ps at SS, +17.9 ps at TT, +5.8 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Scan shift | 100 MHz | setup +210.4 ps at SS, hold as above; 8 chains shift in simulation | setup +222.1 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Port register skew | within 5% of the period of the mean | 20.2 ps at SS, 22.8 ps at TT, 25.0 ps at FF | 37.4 ps at SS, 33.4 ps at TT, 31.3 ps at FF | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Clock pin slew at TT | at most 60 ps | 32.5 ps | 46.8 ps | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
+| Core clock, setup | 841.7 ps at SS, 25 ps uncertainty | +8.9 ps at SS, +160.8 ps at TT, +214.5 ps at FF | +6.9 ps at SS, +161.7 ps at TT, +210.4 ps at FF | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Hold | met at SS and FF, 10 ps uncertainty | +17.1 ps at SS, +16.3 ps at TT, +10.9 ps at FF | +18.0 ps at SS, +17.3 ps at TT, +7.7 ps at FF | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Scan shift | 100 MHz | setup +210.4 ps at SS, hold as above; 8 chains shift in simulation | setup +200.5 ps at SS, hold as above; 8 chains shift in simulation (three with 1,207 flops) | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Port budgets | 330 ps in, 380 ps out, 5 ns on the ring | in the SDC from the mean clock arrival; sdc check passed | same SDC; sdc check passed | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Port register skew | within 5% of the period of the mean | 20.2 ps at SS, 22.8 ps at TT, 25.0 ps at FF | 20.2 ps at SS, 21.9 ps at TT, 24.4 ps at FF | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Clock pin slew at TT | at most 60 ps | 32.5 ps | 32.4 ps | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Peak throughput per lane | 1,188 Mpixel/s | 1,188.1 Mpixel/s | 1,188.1 Mpixel/s | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Pixel latency | at most one line plus 24 cycles | 14 cycles | 14 cycles | bench figures on each revision's RTL, base run 29, 73095bb; ECO run 31, 816c3ae |
 | Set-choice recurrence | one pixel per lane per cycle, no added cycle | met, proved equal to the direct form | met, proved equal to its direct form at 6, 7 and 8 sets | `make proof` and `make eco-proof`, f13ab57 |
-| Recurrence setup slack | at least 150 ps kept in the base | +325.9, +330.5, +294.5 ps in lanes 0, 1, 2 at SS | +358.5, +382.2, +391.3 ps in lanes 0, 1, 2 at SS | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| SLVT cells | at most 25% | 7.6% of 58,162 cells | 7.4% of 58,252 cells | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Static IR drop | at most 2% per rail | 1.84% (12.9 mV) on VDD, 1.36% on VSS, at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.86 mV) at 59.89 mW | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Candidate logic in its region | at least 80% of each lane's cells after placement | 96.0%, 92.4%, 89.0% in lanes 0, 1, 2 | 95.1%, 92.1%, 87.0% (run 24's placement), ECO cells beside the state flops | base run 29, floorplan check of 73095bb; ECO run 25, f647e80, and run 28, 6b4b521 |
-| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2), every shape inside the L | 58,272.6 um2; outline check passed | same outline, pins and pin order (frozen check); run 24's layout has supply metal 9 nm inside the notch | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| Placed cells | about 48,000, corrected to about 58,000 | 58,162, 4,504 hold buffers | 58,252; 51,838 synthesized | base run 29, 73095bb; ECO run 25, f647e80, and run 28 (on run 24's layout) |
-| ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 0 resized (56 removed); sign-off's eco_changed_cells 295 | ECO run 25, f647e80, and run 28, 6b4b521 |
+| Recurrence setup slack | at least 150 ps kept in the base | +325.9, +330.5, +294.5 ps in lanes 0, 1, 2 at SS | +361.9, +316.2, +291.3 ps in lanes 0, 1, 2 at SS | base run 29, 73095bb; ECO run 31, 816c3ae |
+| SLVT cells | at most 25% | 7.6% of 58,162 cells | 7.8% of 58,401 cells | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Static IR drop | at most 2% per rail | 1.84% (12.9 mV) on VDD, 1.36% on VSS, at 59.87 mW, SRAMs at 2.5 mW | 1.84% (12.9 mV) on VDD, 1.36% on VSS, at 59.89 mW | base run 29, 73095bb; ECO run 31, 816c3ae |
+| DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations, no global-route overflow | 0 DRC, LVS passed, 0 router violations | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Candidate logic in its region | at least 80% of each lane's cells after placement | 96.0%, 92.4%, 89.0% in lanes 0, 1, 2 | the base's placement, ECO cells beside the state flops | base run 29, floorplan check of 73095bb; ECO run 31, 816c3ae |
+| Outline | 295.65 x 197.10 um (58,272 to 58,273 um2), every shape inside the L | 58,272.6 um2; outline check passed | same outline, pins and pin order (frozen check); outline check passed | base run 29, 73095bb; ECO run 31, 816c3ae |
+| Placed cells | about 48,000, corrected to about 58,000 | 58,162, 4,504 hold buffers | 58,401, 4,503 hold buffers; 51,838 synthesized | base run 29, 73095bb; ECO run 31, 816c3ae |
+| ECO size | at most 300 instances added, moved or resized | n/a | 295 added, 0 moved, 1 resized (56 removed); sign-off's eco_changed_cells 296 | ECO run 31, 816c3ae |
 
 The base's figures are sign-off's on run 29 (flow of commit 73095bb), with the own checks on
 the same layout. Its slack at TT and in mode shift, port register skew and clock pin slew are
 from a second sign-off of that layout with `--record` at commit c36694a, which gave the same
-figures and wrote them to `runs/signoff.csv`. The ECO revision's figures are sign-off's on run 25 (ECO stage of
-commit f647e80 on run 24's layout), which run 28, the clean build of commit 6b4b521 for
-release 1.1, gave again. Run 24's base figures are in that run's record.
+figures and wrote them to `runs/signoff.csv`. The ECO revision's figures are sign-off's on run
+31, the ECO stage on run 29's layout: its edit, placement and route ran at commit 928ddb0, and
+its mend, final stage, views, sign-off and own checks with the ECO scripts of commit 816c3ae,
+which differ from 928ddb0's only in the mend (`runs/30-eco-on-run-29.rst`). The recurrence
+slack is the final stage's, and the hold buffer count the clock report's.
 
 The ECO is larger than the requirements' estimate of one history flop per lane and about
 40 to 90 gates in all. It adds two flops per lane and 289 gates, 295 instances in all. The
