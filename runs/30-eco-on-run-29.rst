@@ -151,7 +151,9 @@ Sign-off
     SIGNOFF PASS crm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The record check compared the figures with run 25's rows of ``runs/signoff.csv``, and every
-one lay within 2%. The frozen comparison against run 29 found no change of ports, clock tree,
+one lay within 2%. A second sign-off of the same layout, ``signoff run signoff/crm_eco.toml
+--record -j 4`` at commit 3c4e290, gave the same figures and SIGNOFF PASS with 29 checks
+passed (record not applicable), and wrote them to ``runs/signoff.csv``. The frozen comparison against run 29 found no change of ports, clock tree,
 pins, pin order or outline. Setup was +6.9, +161.7 and +210.4 ps at SS, TT and FF, the worst
 at SS on lane 1's table-port read (``read_region[1]`` to ``answer_read_data[13]``), and hold
 +18.0, +17.3 and +7.7 ps, the worst at FF from lane 0's ``valid_stage[6]`` into
