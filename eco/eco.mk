@@ -3,14 +3,23 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/crm_set_choice.patch eco/crm_lane.patch eco/crm_model.patch eco/crm_tb.patch
-ECO_INPUTS := $(wildcard rtl/*.sv model/*.sv tb/*.sv constraints/*.sdc) flow/config.mk
+ECO_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv constraints/*.sdc)) flow/config.mk
+ECO_STAMP_DIR := $(ECO_DIR)/stamps
+
+# Stamps of the ECO's stages
+# As for the base, a stage is redone when the content of its inputs changes, not their dates.
+eco_src_inputs := $(ECO_INPUTS) $(ECO_PATCHES) eco/crm_tb_history.svh
+eco_synth_inputs := $(ECO_STAMP_DIR)/eco_src.sha flow/synth_report.tcl
+eco_synth_settings = $(FLOW_HOME) $(ORFS_DONT_USE) $(NUM_CORES)
+
+$(ECO_STAMP_DIR)/eco_synth.sha: $(ECO_STAMP_DIR)/eco_src.sha
 
 # Patched copy of the frozen sources
 # Every run starts from a fresh copy, so a patch that no longer applies stops the target.
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: $(ECO_INPUTS) $(ECO_PATCHES) eco/crm_tb_history.svh
+$(ECO_SRC)/.patched: $(ECO_STAMP_DIR)/eco_src.sha
 	@echo "eco-src: copying rtl, model, tb, constraints and flow/config.mk to $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/flow
@@ -51,7 +60,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco-synth
 eco-synth: $(ECO_FLOW_RESULTS)/1_synth.v
 
-$(ECO_FLOW_RESULTS)/1_synth.v: $(ECO_SRC)/.patched
+$(ECO_FLOW_RESULTS)/1_synth.v: $(ECO_STAMP_DIR)/eco_synth.sha | $(ECO_SRC)/.patched
 	@echo "eco-synth: Yosys through ORFS on $(ECO_SRC)/rtl"
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) synth

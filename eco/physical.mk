@@ -41,10 +41,24 @@ eco-final: $(ECO_PNR_DIR)/6_final.odb
 eco-gds: $(ECO_PNR_DIR)/6_final.gds
 eco-layout: $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.gds
 
+# Stage stamps
+# Each stage hashes its inputs, the base's final database among them, so a new checkout of the
+# same files keeps the ECO layout already under build/.
+ECO_PNR_STAMPS := $(ECO_PNR_DIR)/stamps
+eco_pnr_inputs = $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
+eco_pnr_settings := $(ECO_PNR_DIR) $(ECO_THREADS) $(ECO_CHANGE_LIMIT) $(ECO_KEEP_WIRES) $(FLOW_HOME)
+eco_final_inputs := $(ECO_PNR_STAMPS)/eco_pnr.sha eco/eco_final.tcl scripts/loop_slack.tcl
+eco_gds_inputs := $(ECO_PNR_STAMPS)/eco_final.sha scripts/gds_outline.py
+eco_gds_settings = $(GDS_CELLS) $(GDS_LEFS)
+
+$(ECO_PNR_STAMPS)/eco_pnr.sha: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST)
+$(ECO_PNR_STAMPS)/eco_final.sha: $(ECO_PNR_STAMPS)/eco_pnr.sha
+$(ECO_PNR_STAMPS)/eco_gds.sha: $(ECO_PNR_STAMPS)/eco_final.sha
+
 # Edit, place, repair and route the changes
 # The router's passes and its final count come from its own lines in the route sessions' logs.
 # Every pass starts with a line "Start <n>th ... iteration", whatever tiles it routes.
-$(ECO_PNR_DIR)/6_eco.odb: $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_BASE_CHAINS) $(ECO_NETLIST) $(ECO_SDC) $(ECO_PNR_SCRIPTS)
+$(ECO_PNR_DIR)/6_eco.odb: $(ECO_PNR_STAMPS)/eco_pnr.sha
 	$(call eco_pnr_stage,eco,6_eco)
 	@awk 'FNR == 1 { runs++ } \
 	  /Start [0-9]+(st|nd|rd|th) [a-z ]+ iteration/ { passes++ } \
@@ -64,14 +78,14 @@ eco-trial-run:
 	$(call eco_pnr_stage,eco,6_eco_trial)
 
 # Fill, write the outputs and time them from extraction
-$(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_DIR)/6_eco.odb eco/eco_final.tcl
+$(ECO_PNR_DIR)/6_final.odb: $(ECO_PNR_STAMPS)/eco_final.sha | $(ECO_PNR_DIR)/6_eco.odb
 	$(call eco_pnr_stage,eco_final,6_final)
 
 $(ECO_PNR_DIR)/5_scan_chains.txt: $(ECO_PNR_DIR)/6_eco.odb
 $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/6_final.spef: $(ECO_PNR_DIR)/6_final.odb
 
 # Stream the GDS as the base does, with its own technology file beside the DEF
-$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.odb
+$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_STAMPS)/eco_gds.sha | $(ECO_PNR_DIR)/6_final.odb
 	@echo "eco-pnr: gds"
 	$(call stream_gds,$(ECO_PNR_DIR),$@)
 

@@ -64,8 +64,6 @@ Still open on runs 29 and 31:
 - The ECO leaves 4 of its 300 instances, little room for a second late change on this
   layout. Hold at FF is +7.7 ps, on lane 0's `valid_stage[6]` into `lowest_s7[0]`, and the
   worst slew at SS is 318.4 ps against 320 ps, on a select input of lane 2's set choice.
-- The ECO stage's make targets follow file dates, not content stamps as the base's stages
-  do, so a new checkout of an unchanged tree runs the ECO's edit and route again.
 
 Release 1.1 holds both revisions as one `make signoff` built them from a clean checkout of
 commit 6b4b521 (run 28), and both pass `signoff run --release` (section "Releases").
