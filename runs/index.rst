@@ -43,6 +43,7 @@ Run Stage reached                       Commit  WNS (ps)   TNS (ps)  Hold   Over
 29  rows inset from notch; sign-off     73095bb +8.9       0.0       +10.9  0        0     7,803.1       Run 29: rows inset from the notch, and the layout held to the L
 30  ECO on run 29; hold miss, stopped   c36694a +11.4      0.0       -39.7  n/a      0     not measured  Runs 30 and 31: the ECO on run 29's layout
 31  ECO on run 29; sign-off             816c3ae +6.9       0.0       +7.7   n/a      0     7,841.4       Runs 30 and 31: the ECO on run 29's layout
+32  clean build, base; sign-off         816c3ae +4.7       0.0       +9.4   0        0     7,797.1       Run 32: one make signoff from an empty folder
 === =================================== ======= ========== ========= ====== ======== ===== ============= ==================================
 
 Run 11's figures are the repair's own estimate before routing, and its DRC column is the
@@ -65,3 +66,5 @@ Run 29 signed off the base only; its ECO part did not finish.
 Run 30's WNS and hold are the ECO stage's own, from its extraction before the mend, which
 failed; no sign-off ran on it. Run 31's edit and route ran at commit 928ddb0 and its mend and
 everything after it with the scripts of commit 816c3ae.
+Run 32's base was built at commit 816c3ae, and its ECO part, which has no row, ran with the
+ECO make rules of commit f04a73b and did not finish in the record.

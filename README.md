@@ -55,6 +55,11 @@ Still open on runs 29 and 31:
 - No release holds them yet: one `make signoff` of one commit from an empty folder has not
   built both. Run 29 took its first stages from a start that was stopped in placement, and
   run 31's mend ran alone on the routed database of a stage whose mend script was older.
+  Run 32, one `make signoff` from an empty folder, built the base again and it passed
+  sign-off and every own check (setup +4.7 ps at SS, hold +9.4 ps at FF, 4,466 hold
+  buffers), but its ECO part had not finished when its record was written
+  (`runs/32-clean-build.rst`). The same scripts at the same thread count did not repeat
+  run 29's layout: the tree stage's hold repair added 4,092 buffers instead of 4,088.
 - The base has 4,504 hold buffers and the ECO revision 4,503, against the design review's
   budget of about 4,200 (4,340 in run 24).
 - The base's final stage needed SLVT swaps on the core reset's distribution into lane 1,
