@@ -80,8 +80,9 @@ ECO revision
 ------------
 
 The ECO part began after the base's checks, with the patched copy and its synthesis. Its
-edit and route were still running when this record was written, so the ECO revision of run
-32 has no layout or sign-off here, and run 32 is not a release. The ECO stages now keep
+edit and route were still running when this record was written, and the run was then
+stopped in the ECO route, about 50 minutes into it. The ECO revision of run 32 has no
+layout or sign-off, and run 32 is not a release. The ECO stages now keep
 content stamps, so a later ``make signoff`` in the same folder reuses the base, and each ECO
 stage that finished, while its inputs stay the same.
 
